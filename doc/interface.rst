@@ -457,13 +457,18 @@ reference ``f`` holds the window's linear words ``4a`` to ``4a + 3``, where
 linear word ``L = 10 r + w`` holds samples ``8w`` to ``8w + 7`` of window row
 ``r``, sample ``8w + k`` in bits ``8k+7:8k``. The fill port has no ready. The
 sender starts a block only when ``fill_free`` is high and it has not started
-one since ``fill_free`` was last seen low. ``fill_free`` falls on the
-descriptor beat and rises when the buffers swap.
+one since ``fill_free`` was last seen low. ``fill_free`` is low from the
+cycle after the clock edge that accepts the descriptor beat, and rises when
+the buffers swap.
 
-A block's source is 16 rows, row 0 first. The sender starts a block only
-while ``src_ready`` is high and then sends its 16 rows. ``src_ready`` cannot
-fall in the middle of a block, because a slot is marked full only on its
-last row. Slots are used in the order of the partition's blocks.
+A block's source is 16 rows, row 0 first. ``src_valid`` and ``src_ready``
+form a standard handshake: a row transfers at a clock edge where both are
+high. Once the first row of a block has transferred, ``src_ready`` stays high
+until the block's last row has transferred, because a slot is marked full
+only on its last row. At the edge of that last row ``src_ready`` is updated
+for the next slot, so a sender that only starts blocks while ``src_ready`` is
+high never has a row refused in mid-block. Slots are used in the order of
+the partition's blocks.
 
 .. list-table:: Descriptor in ``fill_data``
    :header-rows: 1
