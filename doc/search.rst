@@ -21,9 +21,9 @@ A group is ``C`` horizontally adjacent candidates ``(x0 + i, y)``, ``i = 0
 of the span ``x0`` to ``x0 + C + 14``, one row a cycle, so every read lies
 inside the window.
 
-Evaluating a point ``(px, py)`` means: skip it when ``px`` is outside 0..64
-or ``py`` is outside 0..32, and otherwise evaluate the group at ``x0 =
-clamp(px - H, 0, 65 - C)``, row ``py``.
+Evaluating a point ``(qx, qy)`` means: skip it when ``qx`` is outside 0..64
+or ``qy`` is outside 0..32, and otherwise evaluate the group at ``x0 =
+clamp(qx - H, 0, 65 - C)``, row ``qy``.
 
 Cost and selection
 ------------------

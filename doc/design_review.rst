@@ -1,0 +1,165 @@
+Armyworm-ME design review
+=========================
+
+Before design work the plan of Armyworm-ME was checked in two rounds by
+working concrete cases through it. Each row below is a fault that was shown
+with a failing case. High severity means wrong results, a hang or a design
+that cannot be built, and medium means a rare wrong result or a budget that
+would fail sign-off. Every fix is now part of *Armyworm-ME interface*,
+*Search program* and *Armyworm-ME specification*. A bench run is named by its
+level and its ``+test`` name, with partition for the testbench
+``search_partition_tb`` and top for ``armyworm_me_tb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Just south of the inner corner the spine had to carry about 785
+       vertical wires (fill, source down and up, results, AXI4-Lite, scan) in
+       12 um, which has 770 tracks on M3, M5 and M7 before straps and pin
+       access.
+     - high
+     - Source rows go straight up from the south-edge registers, results use
+       one 96-bit chain, and vertical buses may also use M7 over a 30 um band
+       along each partition's port edge. The section now carries about 640
+       wires on about 1,700 tracks.
+     - ``runs/top_groute.rst``, with the congestion map and a track count
+       for each spine section
+   * - R2
+     - Search points could fall outside the fetched window. With a 40-sample
+       pan the zero vector lies at window x 72 (or -8), and its span reads
+       words of the next (or previous) row. At block (0, 0) the clipped
+       window puts the predictor in its corner, and the point (-1, 0) reads
+       unwritten or wrapped addresses, in about 3% of a 4K frame's blocks.
+     - high
+     - Every candidate lies at window offsets 0 to 64 across and 0 to 32
+       down. Points outside are skipped, groups are clamped to x0 at most
+       65 - C, the zero vector is tried only when inside, and clipping keeps
+       the window 80x48.
+     - partition ``edges``, top ``edges``, and the partition's assertion
+       that no read leaves the window
+   * - R3
+     - A core reset alone never realigned the source stream. With ``rst_n``
+       pulsed at beat 17 of a block, that beat was taken as beat 0 of block
+       0, and every later block and frame was shifted without any error.
+     - high
+     - ``src_sof`` marks each frame's first beat. After a core reset the
+       dispatcher drops beats until the next ``src_sof``, and a long frame's
+       extra beats are dropped with ``SOURCE_ERROR``.
+     - top ``core_reset``, top ``short_frame``
+   * - R4
+     - A search could start before its source block had arrived. With the
+       source stalled, fetch kept filling windows, the buffers swapped, and
+       the partition searched the stale rows of block m - 64.
+     - medium
+     - The buffers swap only when the next block's windows, descriptor and
+       all 16 source rows are present. A source slot is full on its last row
+       and freed when its search ends.
+     - partition ``source_stall``, top ``source_stall``
+   * - R5
+     - Software could not know when a commit was in time. The front end
+       reaches frame N + 1's first block 8 to 16 blocks before frame N's last
+       result, so a driver that commits on a frame-done interrupt is always
+       late, and frames silently get the previous set.
+     - medium
+     - The core waits at each frame's first block until a set is committed
+       for that frame, then takes it, sets ``SET_TAKEN`` and raises ``irq``.
+     - top ``commit_timing``, top ``register_race``
+   * - R6
+     - Handshake outputs stayed live after a reset fell. A reset that falls
+       100 ps after an edge left ``src_ready`` high at the next edge, so the
+       sender counted a beat that the input register, already in reset,
+       dropped.
+       ``res_valid``, ``s_axil_bvalid`` and ``s_axil_rvalid`` behaved alike.
+     - medium
+     - Each handshake output is ANDed with its domain's synchronizer gate
+       output, which falls with the pin, and the accepting input registers
+       are gated the same way.
+     - top ``core_reset``, top ``axil_reset``, partition ``reset``, with the
+       assertion that no handshake completes while a reset pin is low and an
+       access in the first cycle after each reset
+   * - R7
+     - The IR split gave the top too little. At about 2 W/mm2 a top grid fed
+       from bumps 50 um apart drops about 1.5%, more with one feed point per
+       bump, against the top's 1.6%, while a partition's own drop was about
+       0.2% against its 0.8%.
+     - medium
+     - 0.4% for the partition and 2.0% for the top at the virus power, which
+       is 3% at 1.25 times. Bumps are a 50 um VDD and VSS checkerboard,
+       modelled as pad footprints on M9. The top grid is run early with
+       estimated partition currents.
+     - ``runs/top_ir_early.rst``, then the IR check at each level
+   * - R8
+     - The outline's 20% growth allowance was below the kit's growth. Scan
+       adds 11 to 13%, routing another 8 to 24%, and the SRAM inputs need
+       hold buffers, so the frozen partition would land between 53.0% and
+       56.1% utilization.
+     - medium
+     - The outline is the synthesized cell area times 1.35 plus the macros,
+       at 53%, about 21,800 um2 (198 x 110 um) at the first estimate, and the
+       top is about 420 um wide.
+     - ``scripts/check_utilization`` on the placed and routed partition,
+       ``runs/partition_place.rst``
+   * - S1
+     - A predictor far outside the frame, for example a vector of (0, -72) at
+       block (20, 3), put every point of the start stage outside the search
+       range, so the search ended with no valid candidate.
+     - high
+     - The start point is the predictor's window offset clamped into the
+       range, and it is always evaluated, so every block has a best. The cost
+       still uses the unclamped predictor.
+     - partition ``edges``, top ``edges``
+   * - S2
+     - With a fast source, source beats of the next frame could reach the
+       partitions up to 48 blocks ahead of the window side, while the window
+       side still needed the old set for the previous frame's last blocks.
+     - high
+     - A ``src_sof`` beat is held until a set is pending and the window side
+       has issued the previous frame's last block. Both sides then change to
+       the new set together.
+     - top ``frame_change``
+   * - S3
+     - A frame cut short by an early ``src_sof`` left the estimator waiting
+       for rows that never came, or paired the new frame's pixels with the
+       old frame's windows.
+     - high
+     - The ``src_sof`` beat is held, the rest of the current frame is filled
+       with zero rows so that every block is searched and returned,
+       ``SOURCE_ERROR`` is set, and the new frame then starts with the held
+       beat.
+     - top ``short_frame``
+   * - S4
+     - Whether a pending commit survives a reset of one domain was not
+       stated. If a core reset cleared it, a driver waiting for
+       ``SET_TAKEN`` and a core waiting for a commit would both wait forever.
+     - high
+     - The set and its pending flag live in the register domain. A pending
+       commit survives ``rst_n`` and is taken at the next ``src_sof``, and
+       ``axil_rst_n`` clears it.
+     - top ``core_reset``, top ``axil_reset``
+   * - S5
+     - The IR drop along the partition's M6 straps under the strap-free M7
+       band was counted at neither level. The partition's run fed its M6 pins
+       everywhere, and the top's run stopped at those pins.
+     - medium
+     - M7 power straps run through the band between signal groups, and the
+       partition's IR run is fed only where the top's M7 vias land.
+     - ``runs/top_ir_early.rst`` and the partition's IR run, not yet made
+   * - S6
+     - With the reset pin clearing registers directly, an ``axil_rst_n``
+       that falls just before the ``clk`` edge at which the core copies the
+       set could clear some of the set's registers ahead of that edge and
+       others after it, so the running core took a half-cleared set.
+     - medium
+     - Internal resets come from the synchronizer's logic output, which is
+       synchronized on both edges, so a domain enters and leaves reset at one
+       clock edge and the core copies either the whole set or none of it. The
+       asynchronous gate output only blocks port handshakes.
+     - The design of ``reset_sync`` and the sign-off crossings check. RTL
+       simulation cannot show this race.

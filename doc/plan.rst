@@ -1,0 +1,666 @@
+Armyworm-ME specification
+=========================
+
+Armyworm-ME is the integer motion estimator of a broadcast HEVC encoder. For
+every 16x16 luma block of a frame it predicts a vector from per-frame affine
+global-motion parameters, fetches an 80x48 search window around the
+prediction from each of two reference frames, and hands the block to one of
+eight identical search partitions. Each partition runs a TZ-style pattern
+search over its two windows and returns the best integer vector with its cost
+and SAD for each reference. The top returns the results in raster order on a
+96-bit link to the mode-decision block, which does the fractional refinement.
+The design is built in ASAP7 at 1.188 GHz as a top level, ``armyworm_me``,
+that holds eight hardened copies of one partition, ``search_partition``.
+
+Everything seen at the ports and registers, and what a reset of each domain
+does, is specified in *Armyworm-ME interface*. The search itself is defined
+exactly in *Search program*.
+
+Units
+-----
+
+.. list-table:: Top level
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``axil_regs``
+     - AXI4-Lite slave on ``axil_clk``. Holds the staged parameter set for
+       the next frame, its pending flag, the status bits and the interrupt.
+       The set and its flag stay in this domain until the core takes them.
+   * - ``gm_predictor``
+     - Evaluates each reference's affine model at the block centre in fixed
+       point and rounds it to integer samples. One multiplier shared over
+       several cycles is enough, since a block has 600 cycles.
+   * - ``window_mapper``
+     - Places the 80x48 window around the prediction, moves it inside the
+       frame without shrinking it, and issues one request per window row.
+   * - ``fetch_engine``
+     - AXI4 read master. One INCR burst of 3 or 4 beats per row, split at
+       4 KB boundaries, in order on one ID. It starts a block's reads only
+       when the target partition has a free fill buffer, and rotates and
+       packs the returned bytes into 64-bit window words.
+   * - ``dispatcher``
+     - Assigns block n to partition n mod 8. The window side, in slot 3,
+       sends each partition a descriptor and 240 fill beats. The source side,
+       at the south end of the spine, packs two source beats into one row of
+       16 8-bit samples and sends the rows up the spine with a valid for each
+       partition. It also decides when a frame starts.
+   * - ``result_collector``
+     - Takes the two result words of each block from partition n mod 8 over
+       one result chain that passes every partition, so the link stays in
+       raster order.
+   * - ``clock_gate``, ``reset_sync``, ``sram_256x64``, ``sram_64x256``
+     - Wrappers around the kit's ICG, the reset synchronizer and the two
+       SRAM macros. No other module instantiates a kit cell.
+
+.. list-table:: Partition
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``fill_port``
+     - Writes descriptors and window words into the fill buffer and tracks
+       which buffer belongs to the search.
+   * - ``source_buffer``
+     - Writes source rows into eight block slots of the source SRAM and
+       serves the search one row a cycle.
+   * - ``row_aligner``
+     - Rotates the four bank words into window order and selects the span of
+       16 + C - 1 samples that a group row needs.
+   * - ``sad_array``
+     - C x 16 absolute differences a cycle, adder trees, and a row
+       accumulator for each candidate.
+   * - ``cost_select``
+     - Adds lambda times the bit count of the vector difference, and finds
+       the best candidate of the group and the running best of the
+       reference.
+   * - ``search_sequencer``
+     - Runs the search program for both references, interleaved, from a ROM
+       of point lists, and takes the stage decisions.
+
+C is the parameter ``CANDIDATES``, the number of horizontally adjacent
+candidates evaluated together. It is 8 as built. Any value from 6 to 10 keeps
+the search within its cycle budget.
+
+Data flow
+---------
+
+Software writes a parameter set and commits it, and the core takes the set at
+the first block of the frame. For each block the predictor gives a vector per
+reference, and the window mapper turns it into a window origin and 96 row
+requests, 48 for each reference. The fetch engine reads these rows as soon as
+the block's partition has a free fill buffer. The returned rows are rotated to
+the window origin, packed into 64-bit words and sent along the spine as one
+descriptor beat and 240 fill beats. Meanwhile the source pixels of the block
+arrive at the south edge, 32 beats a block, and travel up the spine to the same
+partition as 16 rows.
+
+A partition swaps its two window buffers when its search is idle, the fill
+buffer holds a complete block, and the block's source slot is full. It then
+searches the block against both references and leaves two result words in its
+output buffer. The result chain collects them in block order, and they leave
+on the notch edge, reference 0 first.
+
+Search pipeline
+---------------
+
+A group is C adjacent candidates on one row, read as 16 window rows, one a
+cycle. A group's result is known at most 11 cycles after its last row is read,
+and a group that depends on that result can be read from then on. The stages
+of this loop are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 1
+     - address
+     - The sequencer forms the four bank addresses of the row from x0, the
+       row and the reference.
+   * - 2
+     - SRAM
+     - The four banks of the active buffer are read. The source SRAM is read
+       on alternate cycles, two rows a word.
+   * - 3
+     - rotate
+     - The four 64-bit words are rotated so that the first word of the span
+       comes first.
+   * - 4
+     - span select
+     - The 16 + C - 1 samples of the span are taken from the 32 read.
+   * - 5
+     - absolute difference
+     - C x 16 differences against the source row.
+   * - 6
+     - tree
+     - The first levels of the adder trees.
+   * - 7
+     - tree with accumulate
+     - The last levels, added into each candidate's row accumulator.
+   * - 8
+     - cost
+     - After row 15, lambda times the bit count is added to each SAD.
+   * - 9
+     - group best
+     - The lowest cost of the group, the lowest index on equal costs.
+   * - 10
+     - running best
+     - Compared with the running best of the reference, ``best_distance``
+       updated, and the next stage or round chosen.
+   * - 11
+     - next address
+     - The next group's x0 and row, taken from the new centre.
+
+The sequencer alternates the groups of the two references, so while both are
+active the other reference's 16-cycle group covers the loop. The rules for
+issue and waiting are in *Search program*, section Pipeline and interleave,
+and the program is in its section Program.
+
+Search budget
+-------------
+
+Following the section Bound of *Search program*, a reference evaluates at
+most 2 + 28 + 9K + 24 groups, where K is the number of raster groups per row.
+At 16 cycles a group the two references need at most these read cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - C
+     - K
+     - Groups per reference
+     - Read cycles, two references
+   * - 6, 7, 8
+     - 9
+     - 135
+     - 4,320
+   * - 9
+     - 8
+     - 126
+     - 4,032
+   * - 10
+     - 7
+     - 117
+     - 3,744
+
+A reference can wait on its own result at no more than seven points: after
+the start stage, after the expansion, after the raster, between the four
+refinement rounds, and at the end. Each wait is at most 11 cycles. Even if the
+interleave hid none of them, they would add 2 x 7 x 11 = 154 cycles, so a
+block takes at most 4,320 + 154 = 4,474 cycles plus the buffer swap. That is
+within the 4,800-cycle budget with about 300 cycles to spare.
+
+Memory maps
+-----------
+
+Window memory is eight ``sram_256x64``, four banks by two buffers. A window
+row of 80 samples is ten 64-bit words, and linear word L = 10r + w holds
+samples 8w to 8w + 7 of row r. Word L of reference f is stored in bank L mod 4
+at address 128f + L div 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank address
+     - Content
+   * - 0 to 119
+     - Reference 0, linear words with L mod 4 equal to the bank number
+   * - 128 to 247
+     - Reference 1, the same
+   * - 120 to 127, 248 to 255
+     - Unused
+
+A fill beat with address a of reference f carries words 4a to 4a + 3, which
+go to banks 0 to 3 at the same address 128f + a, so one beat writes all four
+banks. Four consecutive words of a row always lie in four different banks,
+and a span of at most 25 samples touches at most four words. Any group row is
+therefore one read of all four banks. For example, with C = 8 a group at
+x0 = 37 on window row 3 needs samples 37 to 59. These are words 4 to 7 of the
+row, linear words 34 to 37, in banks 2, 3, 0 and 1 at addresses 8, 8, 9 and 9
+(136, 136, 137 and 137 for reference 1). The aligner rotates by two words and
+takes the span from sample 5 of the first word.
+
+The source memory is one ``sram_64x256`` with eight block slots of eight
+words. Word k of slot s, at address 8s + k, holds row 2k in bits 127:0 and
+row 2k + 1 in bits 255:128, each 16 samples of 8 bits. Row 9 of the block in
+slot 5, for example, is the upper half of the word at address 44. The search
+reads one word every other cycle, and a pair of rows is written in one of the
+cycles between. Slots are used in the order of the partition's blocks. A slot
+is marked full on its block's last row and freed when that block's search
+ends, so the source port can run up to seven blocks ahead of the search.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Blocks in a 3840x2160 frame
+     - 240 x 135 = 32,400
+   * - Blocks a second needed at 60 frames a second
+     - 1.944 million
+   * - Blocks a second supplied, 1.188 GHz / 600 cycles
+     - 1.98 million
+   * - Cycles a block in one partition, at most
+     - 4,800, so eight partitions return a block every 600
+
+An 80-byte window row whose start is spread evenly over the 32 bytes of a
+beat takes 3 beats when it starts in the first 17 bytes and 4 otherwise, or
+(17 x 3 + 15 x 4) / 32 = 3.47 beats on average. A block needs 2 x 48 rows,
+which is 333 beats in 600 cycles, so the fetch port is about 56% busy, and 64%
+if every row took 4 beats. The fill bus along the spine carries 241 beats a
+block (40%), the source port 32 beats (5%) and the result link 2 words.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a rectangle with all its ports on the east edge, placed at R0
+in the west column and mirrored (MY) in the southeast column, so that its
+ports always face the spine. The eight window SRAMs stand at the west end in
+four columns of two. Each column is one bank, buffer A below buffer B. The
+kit's SRAM pins lie on one edge, so each SRAM is mirrored to face its pins
+east into a routing channel, which also takes the hold buffers on the SRAM
+inputs. East of the columns lie the aligner, then the SAD array with the
+source SRAM beside it, then cost-select and the sequencer near the port edge.
+The partition routes on M1 to M6 and has its supply pins on M6.
+
+The outline is sized from the first synthesis and frozen at RTL freeze. Its
+first estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Standard cells, 25,000 x 0.13 um2
+     - 3,250
+   * - Times 1.35 for scan (11 to 13%), clock tree, hold buffers and repair
+     - 4,388
+   * - Window SRAMs, 8 x 16.72 x 42.0 um
+     - 5,618
+   * - Source SRAM, 33.25 x 46.8 um
+     - 1,556
+   * - Cells and macros
+     - 11,562
+   * - Core area at 53% utilization, 11,562 / 0.53
+     - 21,814
+
+The height is set by a column of two window SRAMs (84 um) with about 13 um of
+rows above and below it, which gives 110 um. The width is then 21,814 / 110,
+about 198 um. The utilization counts standard cells with taps plus macros
+over the core area, and must be 53% on the frozen outline.
+
+Top
+~~~
+
+The top's bounding box is W x H with its northeast quarter cut out for the
+mode-decision block, which leaves an L. A vertical spine, 12 um wide, runs the
+full height with its east edge on x = W/2, so in the north half it ends on the
+notch edge. The west column holds six slots of partition size and the
+southeast column three partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - y (um)
+     - Content
+   * - West column, slot 5
+     - 582 to 692
+     - Partition 4, R0
+   * - West column, slot 4
+     - 468 to 578
+     - Partition 3, R0
+   * - West column, slot 3
+     - 354 to 464
+     - Top logic
+   * - West column, slot 2
+     - 240 to 350
+     - Partition 2, R0
+   * - West column, slot 1
+     - 126 to 236
+     - Partition 1, R0
+   * - West column, slot 0
+     - 12 to 122
+     - Partition 0, R0
+   * - Southeast column
+     - 240 to 350, 126 to 236, 12 to 122
+     - Partitions 5, 6 and 7, MY
+
+The main sizes follow from the partition outline:
+
+* W / 2 = 198 (partition) + 12 (spine) = 210 um, so W = 420 um. The west
+  column stands on the west edge, because the only pins there are at slot 3,
+  which holds the top logic. The southeast column starts at W / 2, and the
+  12 um that remain of the east half form the east margin.
+* H = 12 + 6 x 110 + 5 x 4 + 12 = 704 um, from a 12 um margin on the south
+  and north edges, six slots, and 4 um between slots. The inner corner at
+  H / 2 = 352 um falls in the middle of the gap between slots 2 and 3, and the
+  southeast column ends at 350 um, just below the notch.
+* Every channel is at most 12 um wide. The spine is 12 um, the gaps 4 um
+  and the margins 12 um.
+
+Slot 3 is placed at the inner corner on purpose. That corner has bumps on one
+side only and so gets the least current, and slot 3 is mostly empty (the top's
+16,000 cells need about 2,800 um2 of its 21,780 um2). Fetch pins and ``clk``
+sit on the west edge at slot 3, beside the fetch engine, predictor, window
+mapper, registers, the window side of the dispatcher and the collector. The
+fill bus leaves slot 3 into the spine at the inner corner and turns north and
+south, with a pipeline register at every partition. Source rows go straight
+up the spine from the south-edge registers. The result chain runs along the
+spine to the collector and leaves on the notch edge just above the inner
+corner. AXI4-Lite is registered at the south edge and brought up to slot 3.
+Horizontal top wiring stays in slot 3 and the margins.
+
+Vertical top wiring uses M3, M5 and M7 in the spine, and M7 over a band about
+30 um wide along each partition's port edge, where the partitions stop at M6.
+Just south of the inner corner the vertical wires are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Wires
+   * - Fill bus with the valids and ``fill_free`` returns
+     - about 283
+   * - Source rows to the two northern partitions
+     - 132
+   * - Result chain
+     - 98
+   * - AXI4-Lite
+     - about 98
+   * - Scan chains north of the corner, ``scan_en``, ``test_mode``
+     - 24
+   * - Clocks and resets
+     - 4
+   * - Total
+     - about 640
+
+The spine gives 333 tracks on M3, 250 on M5 and 187 on M7 (pitches of 36, 48
+and 64 nm over 12 um), 770 in all, and the two M7 bands give 2 x 468, about
+930. The section is therefore about 37% full before power straps. The first
+top placement and global route measure this section by section, in the run
+record of the top's global route.
+
+Clocking
+--------
+
+``clk`` runs at 1.188 GHz (841.7 ps). ``axil_clk`` at 594 MHz (1683.4 ps) is
+divided from ``clk`` outside the design, so its rising edges fall on every
+other rising edge of ``clk``. The two clocks are timed together as related
+clocks. All their crossings lie between ``axil_regs`` and the core registers
+beside it in slot 3, and they are synchronous, with no synchronizers. A core event that the
+register domain must see is held for two ``clk`` cycles, so exactly one
+``axil_clk`` edge samples it.
+
+``clk`` enters on the west edge at slot 3. Its trunk runs east to the inner
+corner and turns into the spine, so the north branch to slot 5 and the south
+branch to slot 0 and partition 7 are equally long (about 285 um each). Every
+partition is tapped where its port edge meets the spine. Inside a partition
+its own tree adds an insertion delay I. The top's own registers (slot 3, the
+spine pipeline registers and the edge registers) are clocked with I added, so
+that every ``clk`` register of both levels sees one insertion delay, the
+top's delay to the partition clock pins plus I. ``axil_clk`` enters on the
+south edge, and its tree must reach the crossing registers in slot 3 at the
+same insertion delay as ``clk`` does there.
+
+The core clock skew must be at most 100 ps through the hierarchy. We split it
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Planned skew (ps)
+   * - Inside a partition
+     - 50
+   * - Between the clock pins of the eight partitions
+     - 20
+   * - The top's own registers, beyond the range that the partitions' registers span
+     - 30
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay itself costs no budget. The partition's own port budgets
+(about half the period on each side) are ours to choose, because a top
+register stands beside every partition pin group. Setup uncertainty is 25 ps,
+hold uncertainty 8 ps, with 5% OCV derates. Setup is judged at SS (0.63 V,
+100 C) and hold at SS and FF. The SRAMs have a typical view only, which is
+used at every corner with a 10% derate.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - IR budget at the virus power
+   * - Partition
+     - M1 and M2 rails, M5 and M6 straps, denser over the SRAM columns and
+       the SAD array. Supply pins on M6.
+     - 0.4%, from its M6 pins to the cells
+   * - Top
+     - M7 straps, M8 and M9 straps fed by VDD and VSS bumps. The partitions'
+       M6 pins are joined from M7.
+     - 2.0%, from the bumps to the partition pins
+
+The specification's limit is 3% static drop per rail at 1.25 times the
+virus power. Static drop scales with current, so at the virus power itself the
+budget is 3% / 1.25 = 2.4%. The drops of the two levels add, and we give the
+top 2.0% because its long M9 and M8 paths dominate, leaving 0.4% for the
+partition. At the 0.7 V of the typical corner, at which power is computed,
+that is 14 mV for the top and 2.8 mV for the partition.
+
+Bumps stand on a 50 um pitch over the L only, none over the notch, with VDD
+and VSS in a checkerboard, so a rail's nearest bumps are 70.7 um apart on the
+diagonal. Each bump is modelled as its pad footprint on the M9 straps. With
+bump sites at 25 um plus multiples of 50 um, the L holds 84 sites, 42 for each
+rail. SRAM power for IR is 3 mW for each ``sram_256x64`` and 5 mW for the
+``sram_64x256``. A partition therefore draws about 29 mW in SRAMs and perhaps
+10 to 15 mW in logic at the virus load, about 2 W/mm2 or up to 63 mA at
+0.7 V. The
+top grid is run early with each partition drawing this estimated current.
+
+The M7 band along each partition's port edge carries signals, and the
+partition's M6 straps under it are fed only where the top's M7 vias land. To
+keep that drop in the budget, M7 power straps run through the band between
+signal groups, and the partition's own IR run is fed only at the points where
+the top's M7 vias land on its M6 pins. The lateral drop along M6 under the
+band is then counted in the partition's 0.4%.
+
+Test
+----
+
+The design has full scan. After synthesis every flop is swapped for an ASAP7
+scan flop, and the chains are stitched by location. Each partition has four
+chains on ``clk``. The top adds two chains of its own ``clk`` registers and
+one of its ``axil_clk`` registers, and brings every chain to its own pair of
+top ports, 35 in all, as listed in *Armyworm-ME interface*, section Top ports.
+Shift runs at 100 MHz on both clocks.
+
+Clock gates are ICGs behind ``clock_gate``, with ``test_mode`` on their test
+enable, so they are open during test. Every register has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. The registers of the two
+reset synchronizers are bypassed by ``test_mode`` and stay off the chains, so
+no chain begins or ends on a synchronizer. The SRAMs are not on the chains.
+
+Resets
+------
+
+Each reset clears only its own domain, and *Armyworm-ME interface*, section
+Clocks and resets, gives what each does alone. A reset pin asserts
+asynchronously. Its synchronizer has a gate output that falls with the pin and
+only blocks the port handshakes, and a logic output, synchronized on both
+edges, that drives the synchronous resets of the domain, so a domain enters
+and leaves reset at one clock edge. The partitions get the core's synchronized
+reset along the spine and hold it for at least as long as the pin was low
+plus the two synchronizer cycles. The staged set and its pending flag live in
+the register domain, so a pending commit survives ``rst_n`` and is cleared by
+``axil_rst_n``.
+
+Verification
+------------
+
+A Python reference model comes before the RTL. ``model/search.py`` follows
+*Search program* bit for bit and lists the groups it evaluates.
+``model/predictor.py`` and ``model/frame.py`` model the top at the block
+level, with the expected read requests, descriptors and result words. Their
+own tests run with ``python3 -m pytest model``. Generators in ``model/`` write
+the bench inputs and expected words into ``tests/cases/``.
+
+Each level has a self-checking SystemVerilog testbench with an AXI4 memory
+model and stimulus drivers. The testbenches are written from the specification
+alone, independently of the RTL. The runs are chosen by ``+test=NAME``:
+
+.. list-table:: Partition testbench, ``search_partition_tb``
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Checks
+   * - ``normal``
+     - Ordinary traffic over several blocks against the model
+   * - ``backpressure``
+     - ``res_ready`` stalls and gaps in source and fill
+   * - ``edges``
+     - Clipped windows on every frame edge and corner, a predictor far
+       outside the frame, a large pan with the zero vector outside, groups
+       clamped at x0 = 65 - C
+   * - ``reset``
+     - ``rst_n`` in mid-block and mid-traffic, the following blocks, and a
+       transfer in the first cycle after the reset ends
+   * - ``source_stall``
+     - Source held back while fill runs ahead, so the buffers must not swap
+       early
+   * - ``virus``
+     - Noise-textured blocks back to back, prints ``FIGURE search_cycles N``,
+       which must be at most 4,800
+
+.. list-table:: Top testbench, ``armyworm_me_tb``
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Checks
+   * - ``normal``
+     - Two frames with two parameter sets
+   * - ``backpressure``
+     - ``res_ready``, source and ``m_axi_arready`` stalls
+   * - ``edges``
+     - Frame edges and corners, a large pan, a predictor far outside
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-block, realignment at the next ``src_sof``, a
+       pending set that survives, a beat in the first cycle after the reset
+   * - ``axil_reset``
+     - ``axil_rst_n`` alone in mid-traffic, the core finishing its frame,
+       register defaults, an access in the first cycle after the reset
+   * - ``source_stall``
+     - Source held back while fetch runs ahead
+   * - ``commit_timing``
+     - A late commit stalls the frame start, an early one is taken at it
+   * - ``short_frame``
+     - A short frame zero-filled and a long frame's extra beats dropped,
+       both with ``SOURCE_ERROR``
+   * - ``register_race``
+     - A read and a write of one register in one cycle, a clear meeting a
+       take, writes refused while ``PENDING``
+   * - ``frame_change``
+     - A fast source meeting a new frame size and set
+   * - ``virus``
+     - Noise-textured frames back to back, fetch without stalls, prints
+       ``FIGURE cycles_per_block N``, which must be at most 600
+
+Both benches also assert that no handshake completes while its reset pin is
+low, and the partition asserts that no window read leaves the window. The
+``virus`` runs give the activity for power and IR at each level.
+
+Sign-off
+--------
+
+Sign-off is the installed ``signoff`` command, configured for each level in
+``signoff/``. The partition is run first, since the top's ``levels`` check
+needs a passing run of the partition on the same GDS and RTL, and then the
+top. The targets stand in ``signoff/search_partition.limits.toml`` and
+``signoff/armyworm_me.limits.toml``. The command checks the benches on RTL and
+netlists, coverage and mutants, equivalence, clock-domain crossings, timing in
+both modes at the slow and fast corners, electrical rules, placement, routing,
+the power grid, static IR at the virus power, DRC and LVS.
+
+The project's own scripts cover the rest:
+
+* a scan shift simulation through every chain,
+* a short four-state simulation in Icarus in which no control output is
+  unknown after reset,
+* flat timing across both levels, which also gives the core clock skew
+  through the hierarchy,
+* the SLVT share at each level (at most 28% of cells), the channel widths (at
+  most 12 um) and the partition utilization (53%, in
+  ``scripts/check_utilization``).
+
+CI runs the lock, design and bench checks, mutants, the flow through the
+partition's global placement, the early check of each level, and a script
+that holds the placed design to the floorplan and scan targets. ``make
+signoff`` rebuilds every level from a clean checkout to GDS and runs the
+command and these scripts. Until one such run passes at every level, each miss
+stands in ``signoff/pending`` with its figure.
+
+Planned figures
+---------------
+
+No layout has been built yet. These figures are planned, and each is replaced
+by the measured value from the run named beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Measured in
+   * - Partition cells
+     - 25,000
+     - first partition synthesis
+   * - Partition outline
+     - 198 x 110 um
+     - ``runs/partition_place.rst``
+   * - Partition utilization
+     - 53%
+     - ``runs/partition_place.rst``
+   * - Top's own cells
+     - 16,000
+     - first top synthesis
+   * - Top bounding box
+     - 420 x 704 um
+     - ``runs/top_groute.rst``
+   * - Spine section south of the inner corner
+     - 640 wires, 37% of tracks
+     - ``runs/top_groute.rst``
+   * - Partition current at the virus load
+     - 29 mW SRAM, 10 to 15 mW logic
+     - partition power check
+   * - Top IR drop at the virus power
+     - at most 2.0%
+     - ``runs/top_ir_early.rst``
+   * - Longest search of one block
+     - 4,474 cycles plus the swap
+     - partition ``virus`` run
+   * - Partition clock insertion delay I at SS
+     - about 250 ps
+     - partition clock tree
+   * - Top delay from ``clk`` to a partition clock pin at SS
+     - about 150 ps
+     - top clock tree
+   * - Core clock skew through the hierarchy
+     - at most 100 ps
+     - flat timing
