@@ -1,0 +1,492 @@
+// Dispatcher, which sends block n to partition n mod 8. The window side sends
+// a block's descriptor once its partition has a free fill buffer, starts the
+// fetch and forwards the fill beats. The source side packs pairs of beats
+// into rows, handles frame starts, short and long frames, and takes the set.
+// Both buses run up the spine through a register at every partition.
+module dispatcher (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   gate_n,
+  input  logic                   test_mode,
+
+  input  logic                   src_valid,
+  output logic                   src_ready,
+  input  logic [127:0]           src_data,
+  input  logic                   src_sof,
+
+  input  logic                   set_pending,
+  input  logic [8:0]             staged_width_blocks,
+  input  logic [7:0]             staged_height_blocks,
+  input  logic [15:0]            staged_stride,
+  input  logic [7:0]             staged_lambda,
+  input  logic [1:0][39:0]       staged_base,
+  input  logic [1:0][5:0][31:0]  staged_affine,
+  output logic                   set_taken_event,
+  output logic                   source_error_event,
+  output logic [15:0]            frame_count,
+
+  output logic [8:0]             width_blocks,
+  output logic [7:0]             height_blocks,
+  output logic [15:0]            stride,
+  output logic [1:0][39:0]       base,
+  output logic [1:0][5:0][31:0]  affine,
+  output logic                   frame_start,
+  input  logic                   predictor_busy,
+  input  logic                   mapper_busy,
+
+  input  logic                   block_valid,
+  output logic                   block_ready,
+  input  logic [7:0]             block_x,
+  input  logic [7:0]             block_y,
+  input  logic                   block_last,
+  input  logic [1:0][13:0]       block_predictor_x,
+  input  logic [1:0][13:0]       block_predictor_y,
+  input  logic [1:0][11:0]       block_window_x,
+  input  logic [1:0][11:0]       block_window_y,
+
+  output logic                   fetch_start,
+  input  logic                   fetch_busy,
+  input  logic                   beat_valid,
+  input  logic                   beat_reference,
+  input  logic [6:0]             beat_addr,
+  input  logic [255:0]           beat_data,
+
+  output logic [7:0]             partition_rst_n,
+  output logic [7:0]             fill_valid,
+  output logic [7:0]             fill_desc,
+  output logic [7:0][7:0]        fill_addr,
+  output logic [7:0][255:0]      fill_data,
+  input  logic [7:0]             fill_free,
+  output logic [7:0]             row_valid,
+  output logic [7:0][127:0]      row_data,
+  input  logic [7:0]             row_ready
+);
+
+  // Upstream neighbour of partitions 7 down to 0, where 8 is the root. Fill
+  // runs from slot 3 north through 3, 4 and south through 2, 1, 0, 5, 6, 7.
+  // Source runs from the south edge up through 0 to 4 and through 5 to 7.
+  localparam logic [31:0] FILL_UPSTREAM = {4'd6, 4'd5, 4'd0, 4'd3, 4'd8, 4'd8, 4'd2, 4'd1};
+  localparam logic [31:0] SOURCE_UPSTREAM = {4'd6, 4'd5, 4'd8, 4'd3, 4'd2, 4'd1, 4'd0, 4'd8};
+
+  logic                  set_clk;
+  logic [7:0]            lambda;
+  logic                  window_idle;
+  logic                  take;
+  logic [1:0]            taken_hold;
+  logic [1:0]            error_hold;
+  logic [15:0]           frame_number;
+
+  // Source port
+  logic [63:0]           pin_samples;
+  logic                  port_ready;
+  logic                  in_fire;
+  logic                  spare_valid;
+  logic                  spare_sof;
+  logic [63:0]           spare_data;
+  logic                  spare_next;
+  logic                  head_valid;
+  logic                  head_sof;
+  logic [63:0]           head_data;
+  logic                  head_free;
+  logic                  head_consume;
+  logic                  start_open;
+  logic                  port_boundary;
+  logic                  port_frame_end;
+  logic                  boundary_next;
+  logic [4:0]            port_beat;
+  logic [7:0]            port_block_x;
+  logic [7:0]            port_block_y;
+  logic                  port_last_column;
+  logic                  port_last_row;
+
+  // Source frame state
+  logic                  frame_active;
+  logic                  frame_fresh;
+  logic                  zero_fill;
+  logic [4:0]            beat_index;
+  logic [2:0]            source_partition;
+  logic [7:0]            source_block_x;
+  logic [7:0]            source_block_y;
+  logic [7:0]            source_ready_seen;
+  logic                  head_drop;
+  logic                  head_short;
+  logic                  partition_open;
+  logic                  beat_go;
+  logic                  block_end;
+  logic                  last_column;
+  logic                  last_row;
+  logic                  last_block;
+  logic [63:0]           beat_samples;
+  logic                  half_clk;
+  logic [63:0]           half_row;
+  logic                  row_clk;
+
+  // Window side
+  logic [2:0]            issue_partition;
+  logic [2:0]            data_partition;
+  logic [7:0]            fill_started;
+  logic [7:0]            fill_free_seen;
+  logic                  send_descriptor;
+  logic [255:0]          descriptor;
+  logic                  root_clk;
+
+  // Spine chains, index 8 is the root
+  logic [8:0]            chain_rst_n;
+  logic [8:0]            chain_valid;
+  logic [8:0][2:0]       chain_target;
+  logic [8:0]            chain_desc;
+  logic [8:0][7:0]       chain_addr;
+  logic [8:0][255:0]     chain_data;
+  logic [7:0]            stage_free;
+  logic [8:0]            row_chain_valid;
+  logic [8:0][2:0]       row_chain_target;
+  logic [8:0][127:0]     row_chain_data;
+  logic [7:0]            stage_ready;
+
+  // Core copy of the set, taken only while PENDING holds the staged set still
+  clock_gate u_set_gate (
+    .clk       (clk),
+    .enable    (take),
+    .test_mode (test_mode),
+    .gated_clk (set_clk)
+  );
+
+  always_ff @(posedge set_clk) begin
+    width_blocks <= staged_width_blocks;
+    height_blocks <= staged_height_blocks;
+    stride <= staged_stride;
+    lambda <= staged_lambda;
+    base <= staged_base;
+    affine <= staged_affine;
+  end
+
+  // Frame start
+  assign window_idle = ~predictor_busy & ~mapper_busy & ~fetch_busy;
+  assign take = head_valid & head_sof & ~frame_active & set_pending & window_idle;
+
+  // Events held two clk cycles for one axil_clk edge
+  assign set_taken_event = |taken_hold;
+  assign source_error_event = |error_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_hold <= 2'b00;
+      error_hold <= 2'b00;
+      frame_start <= 1'b0;
+      frame_count <= 16'd0;
+    end else begin
+      taken_hold <= {taken_hold[0], take};
+      error_hold <= {error_hold[0], head_drop | head_short};
+      frame_start <= take;
+      if (take) begin
+        frame_count <= frame_count + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      frame_number <= frame_count;
+    end
+  end
+
+  // Source port with one spare beat, bits 9:2 of each sample
+  for (genvar i = 0; i < 8; i++) begin : g_sample
+    assign pin_samples[8 * i +: 8] = src_data[16 * i + 2 +: 8];
+  end
+
+  assign in_fire = src_valid & port_ready & gate_n;
+  assign src_ready = port_ready & gate_n;
+  assign head_free = ~head_valid | head_consume;
+  assign spare_next = spare_valid ? ~head_free : (in_fire & ~head_free);
+
+  // Once a frame's last beat is in, ready waits for a pending set and an
+  // idle window side, so that the next frame's src_sof stays at the port
+  assign start_open = set_pending & window_idle;
+  assign port_frame_end = in_fire & ~src_sof & ~port_boundary & (port_beat == 5'd31) & port_last_column & port_last_row;
+  assign boundary_next = (port_boundary | port_frame_end) & ~(in_fire & src_sof);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      port_ready <= 1'b0;
+      port_boundary <= 1'b1;
+    end else begin
+      if (head_free) begin
+        head_valid <= spare_valid | in_fire;
+      end
+      spare_valid <= spare_next;
+      port_ready <= ~spare_next & (~boundary_next | start_open);
+      port_boundary <= boundary_next;
+    end
+  end
+
+  // Frame position of the beats taken at the port
+  always_ff @(posedge clk) begin
+    if (in_fire && src_sof) begin
+      port_beat <= 5'd1;
+      port_block_x <= 8'd0;
+      port_block_y <= 8'd0;
+    end else if (in_fire && !port_boundary) begin
+      port_beat <= port_beat + 5'd1;
+      if (port_beat == 5'd31) begin
+        if (port_last_column) begin
+          port_block_x <= 8'd0;
+          port_block_y <= port_block_y + 8'd1;
+        end else begin
+          port_block_x <= port_block_x + 8'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_last_column <= {1'b0, port_block_x} == width_blocks - 9'd1;
+    port_last_row <= port_block_y == height_blocks - 8'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!spare_valid) begin
+      spare_sof <= src_sof;
+      spare_data <= pin_samples;
+    end
+    if (head_free) begin
+      head_sof <= spare_valid ? spare_sof : src_sof;
+      head_data <= spare_valid ? spare_data : pin_samples;
+    end
+  end
+
+  // Source beats. A block's first beat waits for its partition's ready. That
+  // ready reflects a row at most 8 cycles after the row leaves (5 stages up
+  // the spine, the partition, 2 registers back), and the next block to the
+  // same partition starts at least 7 blocks of 32 beats, 224 cycles, later.
+  assign last_block = last_column & last_row;
+  assign head_drop = head_valid & ~head_sof & ~frame_active;
+  assign head_short = head_valid & head_sof & frame_active & ~frame_fresh & ~zero_fill;
+  assign partition_open = (beat_index != 5'd0) | source_ready_seen[source_partition];
+  assign beat_go = frame_active & partition_open & (zero_fill | (head_valid & (~head_sof | frame_fresh)));
+  assign head_consume = head_drop | (beat_go & ~zero_fill);
+  assign block_end = beat_go & (beat_index == 5'd31);
+  assign beat_samples = zero_fill ? 64'd0 : head_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_active <= 1'b0;
+      frame_fresh <= 1'b0;
+      zero_fill <= 1'b0;
+      beat_index <= 5'd0;
+      source_partition <= 3'd0;
+    end else begin
+      if (take) begin
+        frame_active <= 1'b1;
+        frame_fresh <= 1'b1;
+        beat_index <= 5'd0;
+      end
+      if (head_short) begin
+        zero_fill <= 1'b1;
+      end
+      if (beat_go) begin
+        frame_fresh <= 1'b0;
+        beat_index <= beat_index + 5'd1;
+      end
+      if (block_end) begin
+        source_partition <= source_partition + 3'd1;
+        if (last_block) begin
+          frame_active <= 1'b0;
+          zero_fill <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Frame edge flags, a cycle behind the block position, which a 32-beat block hides
+  always_ff @(posedge clk) begin
+    last_column <= {1'b0, source_block_x} == width_blocks - 9'd1;
+    last_row <= source_block_y == height_blocks - 8'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      source_block_x <= 8'd0;
+      source_block_y <= 8'd0;
+    end else if (block_end) begin
+      if (last_column) begin
+        source_block_x <= 8'd0;
+        source_block_y <= source_block_y + 8'd1;
+      end else begin
+        source_block_x <= source_block_x + 8'd1;
+      end
+    end
+  end
+
+  // Row assembly
+  clock_gate u_half_gate (
+    .clk       (clk),
+    .enable    (beat_go & ~beat_index[0]),
+    .test_mode (test_mode),
+    .gated_clk (half_clk)
+  );
+
+  always_ff @(posedge half_clk) begin
+    half_row <= beat_samples;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_chain_valid[8] <= 1'b0;
+    end else begin
+      row_chain_valid[8] <= beat_go & beat_index[0];
+    end
+  end
+
+  clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    (beat_go & beat_index[0]),
+    .test_mode (test_mode),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_chain_target[8] <= source_partition;
+    row_chain_data[8] <= {beat_samples, half_row};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      source_ready_seen <= 8'd0;
+    end else begin
+      source_ready_seen <= stage_ready;
+    end
+  end
+
+  // Window side, one block per free report
+  assign send_descriptor = block_valid & fill_free_seen[issue_partition] & ~fill_started[issue_partition] & ~fetch_busy & ~beat_valid;
+  assign block_ready = send_descriptor;
+  assign fetch_start = send_descriptor;
+
+  assign descriptor = {
+    111'd0,
+    block_predictor_y[1],
+    block_predictor_x[1],
+    block_window_y[1],
+    block_window_x[1],
+    block_predictor_y[0],
+    block_predictor_x[0],
+    block_window_y[0],
+    block_window_x[0],
+    lambda,
+    block_last,
+    frame_number,
+    block_y,
+    block_x
+  };
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_partition <= 3'd0;
+      data_partition <= 3'd0;
+      fill_started <= 8'd0;
+      fill_free_seen <= 8'd0;
+    end else begin
+      fill_free_seen <= stage_free;
+      if (send_descriptor) begin
+        issue_partition <= issue_partition + 3'd1;
+      end
+      if (beat_valid && beat_reference && beat_addr == 7'd119) begin
+        data_partition <= data_partition + 3'd1;
+      end
+      for (int p = 0; p < 8; p++) begin
+        if (send_descriptor && issue_partition == 3'(p)) begin
+          fill_started[p] <= 1'b1;
+        end else if (!fill_free_seen[p]) begin
+          fill_started[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Fill bus root, descriptors in gaps between fill beats
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_valid[8] <= 1'b0;
+    end else begin
+      chain_valid[8] <= beat_valid | send_descriptor;
+    end
+  end
+
+  clock_gate u_root_gate (
+    .clk       (clk),
+    .enable    (beat_valid | send_descriptor),
+    .test_mode (test_mode),
+    .gated_clk (root_clk)
+  );
+
+  always_ff @(posedge root_clk) begin
+    chain_desc[8] <= ~beat_valid;
+    chain_addr[8] <= {beat_reference, beat_addr};
+    if (beat_valid) begin
+      chain_target[8] <= data_partition;
+      chain_data[8] <= beat_data;
+    end else begin
+      chain_target[8] <= issue_partition;
+      chain_data[8] <= descriptor;
+    end
+  end
+
+  assign chain_rst_n[8] = rst_n;
+
+  // Spine stages
+  for (genvar p = 0; p < 8; p++) begin : g_stage
+    localparam int FILL_FROM = int'(FILL_UPSTREAM[4 * p +: 4]);
+    localparam int SOURCE_FROM = int'(SOURCE_UPSTREAM[4 * p +: 4]);
+
+    fill_stage #(
+      .INDEX (3'(p))
+    ) u_fill_stage (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .test_mode       (test_mode),
+      .upstream_rst_n  (chain_rst_n[FILL_FROM]),
+      .upstream_valid  (chain_valid[FILL_FROM]),
+      .upstream_target (chain_target[FILL_FROM]),
+      .upstream_desc   (chain_desc[FILL_FROM]),
+      .upstream_addr   (chain_addr[FILL_FROM]),
+      .upstream_data   (chain_data[FILL_FROM]),
+      .stage_rst_n     (chain_rst_n[p]),
+      .stage_valid     (chain_valid[p]),
+      .stage_target    (chain_target[p]),
+      .stage_desc      (chain_desc[p]),
+      .stage_addr      (chain_addr[p]),
+      .stage_data      (chain_data[p]),
+      .partition_valid (fill_valid[p]),
+      .partition_free  (fill_free[p]),
+      .stage_free      (stage_free[p])
+    );
+
+    source_stage #(
+      .INDEX (3'(p))
+    ) u_source_stage (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .test_mode       (test_mode),
+      .upstream_valid  (row_chain_valid[SOURCE_FROM]),
+      .upstream_target (row_chain_target[SOURCE_FROM]),
+      .upstream_data   (row_chain_data[SOURCE_FROM]),
+      .stage_valid     (row_chain_valid[p]),
+      .stage_target    (row_chain_target[p]),
+      .stage_data      (row_chain_data[p]),
+      .partition_rst_n (chain_rst_n[p]),
+      .partition_valid (row_valid[p]),
+      .partition_ready (row_ready[p]),
+      .stage_ready     (stage_ready[p])
+    );
+
+    assign partition_rst_n[p] = chain_rst_n[p];
+    assign fill_desc[p] = chain_desc[p];
+    assign fill_addr[p] = chain_addr[p];
+    assign fill_data[p] = chain_data[p];
+    assign row_data[p] = row_chain_data[p];
+  end
+
+endmodule

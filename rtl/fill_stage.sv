@@ -1,0 +1,69 @@
+// Fill bus register at one partition of the spine
+module fill_stage #(
+  parameter logic [2:0] INDEX = 3'd0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  input  logic         upstream_rst_n,
+  input  logic         upstream_valid,
+  input  logic [2:0]   upstream_target,
+  input  logic         upstream_desc,
+  input  logic [7:0]   upstream_addr,
+  input  logic [255:0] upstream_data,
+
+  output logic         stage_rst_n,
+  output logic         stage_valid,
+  output logic [2:0]   stage_target,
+  output logic         stage_desc,
+  output logic [7:0]   stage_addr,
+  output logic [255:0] stage_data,
+
+  output logic         partition_valid,
+  input  logic         partition_free,
+  output logic         stage_free
+);
+
+  logic payload_clk;
+
+  // Partition reset
+  always_ff @(posedge clk) begin
+    stage_rst_n <= upstream_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= upstream_valid;
+    end
+  end
+
+  // Payload
+  clock_gate u_payload_gate (
+    .clk       (clk),
+    .enable    (upstream_valid),
+    .test_mode (test_mode),
+    .gated_clk (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    stage_target <= upstream_target;
+    stage_desc <= upstream_desc;
+    stage_addr <= upstream_addr;
+    stage_data <= upstream_data;
+  end
+
+  assign partition_valid = stage_valid & (stage_target == INDEX);
+
+  // Free report, masked in reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_free <= 1'b0;
+    end else begin
+      stage_free <= partition_free & stage_rst_n;
+    end
+  end
+
+endmodule

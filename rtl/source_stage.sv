@@ -1,0 +1,57 @@
+// Source row register at one partition of the spine
+module source_stage #(
+  parameter logic [2:0] INDEX = 3'd0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  input  logic         upstream_valid,
+  input  logic [2:0]   upstream_target,
+  input  logic [127:0] upstream_data,
+
+  output logic         stage_valid,
+  output logic [2:0]   stage_target,
+  output logic [127:0] stage_data,
+
+  input  logic         partition_rst_n,
+  output logic         partition_valid,
+  input  logic         partition_ready,
+  output logic         stage_ready
+);
+
+  logic payload_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= upstream_valid;
+    end
+  end
+
+  // Payload
+  clock_gate u_payload_gate (
+    .clk       (clk),
+    .enable    (upstream_valid),
+    .test_mode (test_mode),
+    .gated_clk (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    stage_target <= upstream_target;
+    stage_data <= upstream_data;
+  end
+
+  assign partition_valid = stage_valid & (stage_target == INDEX);
+
+  // Ready report, masked in reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_ready <= 1'b0;
+    end else begin
+      stage_ready <= partition_ready & partition_rst_n;
+    end
+  end
+
+endmodule
