@@ -37,6 +37,8 @@ the pin rises. It only blocks the port handshakes. The logic output is
 synchronized on both edges (two flops) and drives the synchronous resets of
 every other register, so the whole domain enters and leaves reset at one
 clock edge. In ``test_mode`` both outputs follow the pin.
+Each reset pin must stay low for at least two cycles of its own clock, so
+that the logic output falls too.
 
 No transfer is accepted on a port while its domain's gate output is low. The
 handshake outputs (``src_ready``, ``res_valid``, ``m_axi_arvalid``,
@@ -124,7 +126,8 @@ arrival at the port registers, at the slow corner.
      - in
      - 2
      - ``clk``
-     - Read response, any value but OKAY sets ``FETCH_ERROR``
+     - Read response. Any value but OKAY sets ``FETCH_ERROR``, and the beat's
+       data is used as it is
    * - ``m_axi_rlast``
      - in
      - 1
@@ -218,6 +221,12 @@ The core keeps bits 9:2 of each sample for the search.
 
    * - Case
      - Outcome
+   * - The next beat after a complete frame, or the first beat after a
+       core reset
+     - ``src_ready`` stays low until a set is pending and the window side
+       has issued every block of the previous frame. A beat with
+       ``src_sof`` is then accepted and starts the new frame with the new
+       set. A beat without it is accepted and dropped.
    * - ``src_sof`` arrives while no set is pending
      - The beat is held (``src_ready`` low) until a set is committed. The
        core then takes the set and accepts the beat.
@@ -227,9 +236,11 @@ The core keeps bits 9:2 of each sample for the search.
        frame's last block. Both sides then change to the new set at once.
    * - ``src_sof`` arrives before the current frame is complete (short
        frame)
-     - The beat is held. The rest of the current frame is filled with rows
-       of zero samples, so that every block of it is searched and returned,
-       and ``STATUS.SOURCE_ERROR`` is set. The new frame then starts with the
+     - The beat is accepted into a hold register, and ``src_ready`` falls
+       after at most one more beat. The rest of the current frame is filled
+       with zero samples (a half row too, when the frame broke off after an
+       odd beat), so that every block of it is searched and returned, and
+       ``STATUS.SOURCE_ERROR`` is set. The new frame then starts with the
        held beat.
    * - A beat without ``src_sof`` arrives after a frame is complete (long
        frame), or after a core reset before any ``src_sof``
@@ -298,7 +309,8 @@ Registers
 The AXI4-Lite slave has one read and one write channel, each with one access
 at a time. A write needs ``AWVALID`` and ``WVALID`` together and completes
 both in one cycle. ``WSTRB`` is ignored, so every write is a full word.
-Unmapped addresses return SLVERR and read as 0. All registers reset to 0.
+Address bits 1:0 are ignored. Unmapped addresses return SLVERR and read as
+0. All registers reset to 0.
 
 .. list-table::
    :header-rows: 1
@@ -362,8 +374,10 @@ registers. Values outside the stated ranges are not supported.
    * - A write to a staged register while ``PENDING`` is 1
      - Ignored, with SLVERR, so a set cannot change while the core may take
        it.
-   * - A write of ``COMMIT`` while ``PENDING`` is 1
-     - Ignored, with SLVERR.
+   * - A write of ``CONTROL`` with ``COMMIT`` set while ``PENDING`` is 1
+     - Ignored as a whole, ``IRQ_ENABLE`` too, with SLVERR.
+   * - A write to ``FRAME_COUNT``
+     - Ignored, with OKAY.
    * - The core takes the set in the same cycle as a W1C write to
        ``STATUS``
      - ``SET_TAKEN`` ends at 1. The new event wins over the clear.
@@ -459,7 +473,8 @@ linear word ``L = 10 r + w`` holds samples ``8w`` to ``8w + 7`` of window row
 sender starts a block only when ``fill_free`` is high and it has not started
 one since ``fill_free`` was last seen low. ``fill_free`` is low from the
 cycle after the clock edge that accepts the descriptor beat, and rises when
-the buffers swap.
+the buffers swap. After ``rst_n`` rises, ``fill_free`` and ``src_ready`` rise
+at the second clock edge.
 
 A block's source is 16 rows, row 0 first. ``src_valid`` and ``src_ready``
 form a standard handshake: a row transfers at a clock edge where both are
