@@ -203,9 +203,13 @@ def edges_run():
     scene = Scene(521, width_blocks, height_blocks, [(40, 2), (-41, -3)])
     blocks.append(scene.block(11, 5, [(40, 0), (-40, 0)], 2, frame=7))
 
-    # Best at window x 64 and x 0, found through the clamped group
+    # Best at window x 0 for reference 1
     scene = Scene(522, width_blocks, height_blocks, [(29, 1), (-35, 2)])
-    blocks.append(scene.block(15, 5, [(-3, 1), (-3, 2)], 0, frame=7, last=1))
+    blocks.append(scene.block(15, 5, [(-3, 1), (-3, 2)], 0, frame=7))
+
+    # Best at window x 64 at the right edge, found through the clamped group
+    scene = Scene(523, width_blocks, height_blocks, [(0, 1), (-4, 2)])
+    blocks.append(scene.block(right, 5, [(5, 1), (-3, 2)], 0, frame=7, last=1))
     return blocks
 
 
@@ -224,9 +228,9 @@ def check_edges(blocks):
     pan = blocks[9].descriptor
     assert 16 * pan.block_x - pan.wx[0] < 0
     assert 16 * pan.block_x - pan.wx[1] > 64
-    assert reference(10, 0).x == 64
-    assert (57, reference(10, 0).y) in reference(10, 0).groups
     assert reference(10, 1).x == 0
+    assert reference(11, 0).x == 64
+    assert (65 - search.CANDIDATES, reference(11, 0).y) in reference(11, 0).groups
 
 
 def write_run(directory, name, blocks):

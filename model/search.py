@@ -4,7 +4,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-CANDIDATES = 8
+CANDIDATES = 6
 WINDOW_WIDTH = 80
 WINDOW_HEIGHT = 48
 BLOCK = 16

@@ -58,7 +58,7 @@ def test_start_point_clamped_and_zero_outside():
     assert (wx, wy) == (288, 0)
     window = np.zeros((48, 80), dtype=np.uint8)
     samples = np.zeros((16, 16), dtype=np.int64)
-    result = search_reference(window, samples, 20, 3, wx, wy, 0, -72, 1)
+    result = search_reference(window, samples, 20, 3, wx, wy, 0, -72, 1, candidates=8)
 
     # Start (32, 0), zero vector at row 48 is skipped
     assert result.groups[:4] == [(28, 0), (27, 0), (29, 0), (28, 1)]
@@ -255,7 +255,7 @@ def test_block_words():
     descriptor = Descriptor(block_x=4, block_y=2, frame=5, last=0, lam=4,
                             wx=[38, 40], wy=[16, 16], px=[0, 3], py=[0, -1])
     windows = [frame[16:64, 38:118], frame[16:64, 40:120]]
-    result = search.search_block(descriptor, windows, source10)
+    result = search.search_block(descriptor, windows, source10, candidates=8)
     word = Result.unpack(result.words[0])
     assert (word.mv_x, word.mv_y, word.sad) == (6, 8, 0)
     assert word.cost == 4 * (bits(6) + bits(8))

@@ -4,7 +4,7 @@
 // the next cycle compares the candidates with each other and folds the
 // group's best into the running best.
 module cost_select #(
-  parameter int CANDIDATES = 8
+  parameter int CANDIDATES = 6
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -214,6 +214,10 @@ module cost_select #(
   logic [16:0]                      win_cost;
   logic [12:0]                      win_motion;
   logic [6:0]                       win_x;
+  logic [16:0]                      ref_cost [2];
+  logic [12:0]                      ref_motion [2];
+  logic [6:0]                       ref_x [2];
+  logic [5:0]                       ref_y [2];
 
   assign select_ref = slot_ref[cost_slot];
 
@@ -272,11 +276,19 @@ module cost_select #(
       fold_y <= replaced ? slot_y[cost_slot] : best_y[6*select_ref +: 6];
     end
     if (cost_valid && replaced) begin
-      best_cost[17*select_ref +: 17] <= win_cost;
-      best_motion[13*select_ref +: 13] <= win_motion;
-      best_x[7*select_ref +: 7] <= win_x;
-      best_y[6*select_ref +: 6] <= slot_y[cost_slot];
+      ref_cost[select_ref] <= win_cost;
+      ref_motion[select_ref] <= win_motion;
+      ref_x[select_ref] <= win_x;
+      ref_y[select_ref] <= slot_y[cost_slot];
     end
   end
+
+  // Running best of each reference. These are arrays because Yosys's
+  // SystemVerilog reader loses a write to a part-select with a variable
+  // offset, and the sign-off reads the RTL through it.
+  assign best_cost = {ref_cost[1], ref_cost[0]};
+  assign best_motion = {ref_motion[1], ref_motion[0]};
+  assign best_x = {ref_x[1], ref_x[0]};
+  assign best_y = {ref_y[1], ref_y[0]};
 
 endmodule

@@ -4,7 +4,7 @@
 // CANDIDATES + 15 samples that starts at the offset within the first word is
 // selected.
 module row_aligner #(
-  parameter int CANDIDATES = 8
+  parameter int CANDIDATES = 6
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

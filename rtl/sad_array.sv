@@ -5,7 +5,7 @@
 // kept as a one's complement value and a carry bit, and the first tree
 // stage adds the carries in, which saves an incrementer per difference.
 module sad_array #(
-  parameter int CANDIDATES = 8
+  parameter int CANDIDATES = 6
 ) (
   input  logic                            clk,
   input  logic                            rst_n,

@@ -4,7 +4,7 @@
 // source port runs up to seven blocks ahead. The two results of a block wait
 // in a two-word output buffer.
 module search_partition #(
-  parameter int CANDIDATES = 8
+  parameter int CANDIDATES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

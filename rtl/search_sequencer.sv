@@ -6,7 +6,7 @@
 // is placed in the same cycle, so a dependent group is read 11 cycles after
 // the last row it depends on.
 module search_sequencer #(
-  parameter int CANDIDATES = 8
+  parameter int CANDIDATES = 6
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -1,0 +1,19 @@
+# Armyworm-ME top global route
+
+set top_input placed.odb
+source flow/armyworm_me/load.tcl
+
+# Top signals stay on M2 to M7
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# The CUGR router keeps to the partition abstract's obstructions, which end at M6. FastRoute also blocks the layer
+# above a macro's highest obstruction, so it takes M7 away over every partition, the port bands included.
+global_route -use_cugr -allow_congestion -congestion_report_file $::env(TOP_BUILD)/groute_congestion.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(TOP_BUILD)/groute.odb

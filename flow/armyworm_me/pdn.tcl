@@ -1,0 +1,63 @@
+# Armyworm-ME top power grid: rails, M7 straps over the partitions and the spine, M8 and M9 from the bumps
+
+read_db $::env(TOP_BUILD)/floorplan.odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set half_width [expr {$die_width / 2}]
+set half_height [expr {$die_height / 2}]
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+
+# Rails
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# M7 over the partitions
+# A VDD and a VSS strap every 10.8 um across each column, so that no partition M6 strap runs more than 5.4 um from a
+# feed of its net. The pattern runs on through the 30 um signal band beside each port edge, where the top's vertical
+# buses take the M7 tracks between the straps in groups of about 75, and its last pair stands 1.5 um inside the
+# port edge. Without straps there, the band's M6 would be fed only from its far side, a drop that neither level's
+# analysis counts.
+set partition_width [expr {[[[ord::get_db] findMaster search_partition] getWidth] / double($dbu)}]
+set strap 0.544
+set pair_pitch 10.8
+set pairs [expr {int($partition_width / $pair_pitch)}]
+set west_port_edge [expr {$half_width - 12.0}]
+set west_offset [expr {$west_port_edge - 1.5 - $strap - $pair_pitch / 2 - ($pairs - 1) * $pair_pitch}]
+add_pdn_stripe -grid top -layer M7 -width $strap -spacing [expr {$pair_pitch / 2 - $strap}] -pitch $pair_pitch \
+    -offset $west_offset -number_of_straps $pairs
+add_pdn_stripe -grid top -layer M7 -width $strap -spacing [expr {$pair_pitch / 2 - $strap}] -pitch $pair_pitch \
+    -offset [expr {$half_width + 1.5}] -number_of_straps [expr {$pairs + 1}]
+
+# M7 in the spine
+# One narrow pair feeds the spine's rows and leaves most of its M3, M5 and M7 tracks to the buses.
+add_pdn_stripe -grid top -layer M7 -width 0.16 -spacing 1.28 -pitch 12.0 -offset [expr {$half_width - 6.8}] \
+    -number_of_straps 1
+
+# M8 and M9 from the bumps
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+
+# Vias
+# M6 to M7 and M8 to M9 at a set cut pitch, since the default arrays break the V6 and V8 spacing rules.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions, fed on their M6 straps from the M7 straps above
+define_pdn_grid -name partitions -macro -cells search_partition -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+write_db $::env(TOP_BUILD)/pdn.odb

@@ -1,0 +1,71 @@
+# Armyworm-ME top level: synthesis through ORFS, then our own floorplan, grid, placement and global route
+
+TOP_BUILD := build/armyworm_me
+TOP_THREADS ?= 6
+
+# Partition abstract from the partition flow
+TOP_PARTITION_LEF ?= build/search_partition/search_partition.lef
+TOP_PARTITION_LIB ?= build/search_partition/search_partition_SS.lib
+
+# The top's own RTL. The partition's units stay out, since synthesis takes the partition from its Liberty model.
+TOP_PARTITION_UNITS := $(filter-out rtl/clock_gate.sv,\
+	$(shell python3 scripts/flow_design.py files designs/search_partition.json))
+TOP_RTL ?= $(filter-out $(TOP_PARTITION_UNITS),$(shell python3 scripts/flow_design.py files design.json))
+
+TOP_SYNTH := $(TOP_BUILD)/results/asap7/armyworm_me/base
+
+# DFFHQx4 has no scan twin, and the platform's own list is replaced here, so it is repeated in full.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/armyworm_me/config.mk) \
+	WORK_HOME=$(abspath $(TOP_BUILD)) \
+	TOP_RTL="$(abspath $(TOP_RTL))" \
+	TOP_PARTITION_LEF=$(abspath $(TOP_PARTITION_LEF)) \
+	TOP_PARTITION_LIB=$(abspath $(TOP_PARTITION_LIB)) \
+	NUM_CORES=$(TOP_THREADS) \
+	DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+TOP_OPENROAD = TOP_BUILD=$(TOP_BUILD) TOP_SYNTH=$(TOP_SYNTH) TOP_DONT_USE="$(TOP_DONT_USE)" \
+	TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) TOP_PARTITION_LIB=$(TOP_PARTITION_LIB) \
+	openroad -no_init -threads $(TOP_THREADS) -exit
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-groute top-ir-early
+
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-pdn: $(TOP_BUILD)/pdn.odb
+top-place: $(TOP_BUILD)/placed.odb
+top-groute: $(TOP_BUILD)/groute.odb
+top-ir-early: $(TOP_BUILD)/ir_early/spread/drop.rpt
+
+$(TOP_SYNTH)/1_synth.odb: $(TOP_RTL) constraints/armyworm_me.func.sdc flow/armyworm_me/config.mk $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
+	$(TOP_ORFS) synth
+
+$(TOP_BUILD)/synth.v: $(TOP_SYNTH)/1_synth.odb
+	cp $(TOP_SYNTH)/1_2_yosys.v $@
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/armyworm_me/floorplan.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/floorplan.log flow/armyworm_me/floorplan.tcl
+
+# The bump list is written beside the grid, so that signoff and the early IR run feed the same points.
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb flow/armyworm_me/pdn.tcl scripts/top_bumps.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/pdn.log flow/armyworm_me/pdn.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/bumps.log scripts/top_bumps.tcl
+
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/pdn.odb flow/armyworm_me/place.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/place.log flow/armyworm_me/place.tcl
+	openroad -python -exit scripts/top_picture.py placement $@ $(TOP_BUILD)/placed.png
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/placed.odb flow/armyworm_me/groute.tcl scripts/top_spine_tracks.py
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/groute.log flow/armyworm_me/groute.tcl
+	openroad -python -exit scripts/top_spine_tracks.py $@ $(TOP_BUILD)/spine_tracks.rpt
+	openroad -python -exit scripts/top_picture.py congestion $@ $(TOP_BUILD)/congestion.png
+
+$(TOP_BUILD)/ir_early/spread/drop.rpt: $(TOP_BUILD)/placed.odb flow/armyworm_me/ir_early.tcl flow/armyworm_me/bumps.toml
+	TOP_IR_VIEW=spread $(TOP_OPENROAD) -log $(TOP_BUILD)/ir_early.log flow/armyworm_me/ir_early.tcl
+	cat $@
+	for net in VDD VSS; do \
+	  openroad -python -exit scripts/top_picture.py ir $(TOP_BUILD)/placed.odb $(TOP_BUILD)/ir_early/spread/$$net.png \
+	    $(TOP_BUILD)/ir_early/spread/$$net.voltage.csv; \
+	done

@@ -1,0 +1,47 @@
+# Search partition sign-off
+include = "signoff/search_partition.limits.toml"
+design = "designs/search_partition.json"
+
+[files]
+synth = "build/search_partition/synth.v"
+odb = "build/search_partition/final.odb"
+gds = "build/search_partition/final.gds"
+
+# SRAMs, with our own models: the kit's OR each write into the old word
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["tb/models/fakeram7_64x256.v"]
+
+# Port budgets. A pipeline register of the top stands beside every port, so
+# each side of the boundary gets about half the period.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[power]
+workload = "test=virus"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/search_partition.func.sdc", "constraints/search_partition.scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/search_partition.shift.sdc", "constraints/search_partition.scan.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis, on the floorplan"
