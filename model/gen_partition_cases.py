@@ -151,6 +151,97 @@ def longest_virus_blocks(count, first_seed):
     return chosen
 
 
+# Directed blocks
+
+
+def unclipped_descriptor(block_x, block_y, lam, starts, frame, last):
+    """Windows placed without clipping, predictors landing on the start offsets."""
+    return Descriptor(block_x=block_x, block_y=block_y, frame=frame, last=last, lam=lam,
+                      wx=[16 * block_x - 32] * 2, wy=[16 * block_y - 16] * 2,
+                      px=[x - 32 for x, _ in starts], py=[y - 16 for _, y in starts])
+
+
+def plant(window, source8, x, y, fraction, rng):
+    patch = window[y:y + 16, x:x + 16]
+    mask = rng.random((16, 16)) < fraction
+    patch[mask] = source8[mask]
+
+
+def raster_row_block(seed, block_x, block_y, frame):
+    """Noise block whose best lies on raster row 8 (reference 0) or 4 (reference 1).
+
+    A partial copy of the source at the start point fixes the expansion's
+    centre, and a better one at a distance-16 point starts the raster. Neither
+    the expansion nor the refinement reaches those rows, so only the raster
+    finds the whole copy.
+    """
+    rng = np.random.default_rng(seed)
+    source8 = rng.integers(0, 256, (16, 16))
+    source10 = source8 * 4 + rng.integers(0, 4, (16, 16))
+    starts = [(32, 20), (32, 20)]
+    plants = [
+        [(32, 20, 0.3), (48, 20, 0.5), (10, 8, 1.0)],
+        [(32, 20, 0.3), (16, 20, 0.5), (50, 4, 1.0)],
+    ]
+    windows = []
+    for f in range(2):
+        window = rng.integers(0, 256, (48, 80))
+        for x, y, fraction in plants[f]:
+            plant(window, source8, x, y, fraction, rng)
+        windows.append(window.astype(np.uint8))
+    block = Block(unclipped_descriptor(block_x, block_y, 3, starts, frame, 0), windows, source10)
+
+    raster = [(x0, y) for y in range(0, search.RANGE_Y + 1, 4) for x0 in search.raster_columns()]
+    for f in range(2):
+        result = block.outcome.references[f]
+        x, y, _ = plants[f][2]
+        assert result.raster and (result.x, result.y) == (x, y)
+        first = next(n for n in range(len(result.groups)) if result.groups[n:n + len(raster)] == raster)
+        assert all(row != y or not x0 <= x < x0 + search.CANDIDATES for x0, row in result.groups[:first])
+    return block
+
+
+def pattern_edge_block(seed, block_x, block_y, frame):
+    """Noise block with a whole copy of the source just past two expansion groups.
+
+    The copy sits at the expansion centre plus (3, 1) for reference 0 and plus
+    (7, 4) for reference 1, one sample right of the groups of the points
+    (0, 1) and (4, 4). No group of the program covers it, so the result is
+    not the copy. The noise is drawn again until the copy leaves the centre
+    where it was.
+    """
+    rng = np.random.default_rng(seed)
+    source8 = rng.integers(0, 256, (16, 16))
+    source10 = source8 * 4 + rng.integers(0, 4, (16, 16))
+    starts = [(30, 14), (30, 14)]
+    offsets = [(3, 1), (7, 4)]
+    descriptor = unclipped_descriptor(block_x, block_y, 4, starts, frame, 0)
+    samples = search.source_samples(source10)
+
+    def outcome(window, f):
+        return search.search_reference(window, samples, block_x, block_y, descriptor.wx[f], descriptor.wy[f],
+                                       descriptor.px[f], descriptor.py[f], descriptor.lam)
+
+    def centre(result):
+        # Start and zero vector come first, then the expansion's point (0, -1)
+        x0, y = result.groups[2]
+        return x0 + search.CANDIDATES // 2, y + 1
+
+    windows = []
+    for f in range(2):
+        while True:
+            window = rng.integers(0, 256, (48, 80))
+            before = centre(outcome(window, f))
+            x = before[0] + offsets[f][0]
+            y = before[1] + offsets[f][1]
+            plant(window, source8, x, y, 1.0, rng)
+            result = outcome(window, f)
+            if centre(result) == before and (result.x, result.y) != (x, y):
+                break
+        windows.append(window.astype(np.uint8))
+    return Block(descriptor, windows, source10)
+
+
 # Runs
 
 
@@ -209,8 +300,30 @@ def edges_run():
 
     # Best at window x 64 at the right edge, found through the clamped group
     scene = Scene(523, width_blocks, height_blocks, [(0, 1), (-4, 2)])
-    blocks.append(scene.block(right, 5, [(5, 1), (-3, 2)], 0, frame=7, last=1))
+    blocks.append(scene.block(right, 5, [(5, 1), (-3, 2)], 0, frame=7))
+
+    # Predictor far outside to the left and right: vector differences of 128 and more
+    scene = Scene(524, width_blocks, height_blocks, [(-7, 2), (6, -3)])
+    blocks.append(scene.block(0, 4, [(-200, 2), (-1500, -3)], 5, frame=7))
+    scene = Scene(525, width_blocks, height_blocks, [(5, 1), (-6, 2)])
+    blocks.append(scene.block(right, 7, [(150, 1), (8000, 2)], 9, frame=7))
+
+    # Dark window and bright source: every cost above 65535
+    blocks.append(bright_block(right // 2, 4, frame=7, last=1))
     return blocks
+
+
+def bright_block(block_x, block_y, frame, last):
+    """Flat dark windows against a flat bright source, with the largest lambda.
+
+    Every SAD is 65280, so the motion cost alone decides. The start groups are
+    clamped at x0 = 0 with the predictor on their third candidate.
+    """
+    starts = [(2, 16), (2, 30)]
+    descriptor = unclipped_descriptor(block_x, block_y, 255, starts, frame, last)
+    windows = [np.zeros((48, 80), dtype=np.uint8) for _ in range(2)]
+    source10 = np.full((16, 16), 1023)
+    return Block(descriptor, windows, source10)
 
 
 def check_edges(blocks):
@@ -231,6 +344,12 @@ def check_edges(blocks):
     assert reference(10, 1).x == 0
     assert reference(11, 0).x == 64
     assert (65 - search.CANDIDATES, reference(11, 0).y) in reference(11, 0).groups
+    for n in (12, 13):
+        for f in range(2):
+            d = blocks[n].descriptor
+            assert abs(reference(n, f).mv_x - d.px[f]) >= 128
+    for f in range(2):
+        assert reference(14, f).cost > 0xFFFF
 
 
 def write_run(directory, name, blocks):
@@ -266,7 +385,8 @@ def main():
     edges = edges_run()
     check_edges(edges)
     runs = {
-        "normal": textured_run(11, 6, frame=1),
+        "normal": [raster_row_block(30, 5, 3, frame=1), pattern_edge_block(31, 30, 8, frame=1)]
+        + textured_run(11, 6, frame=1),
         "backpressure": textured_run(12, 6, frame=2),
         "edges": edges,
         "reset": textured_run(14, 7, frame=0),

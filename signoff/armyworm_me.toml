@@ -46,3 +46,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis, on the floorplan"
+
+# The project's own checks, each shown to fail on a planted fault
+[[fault]]
+name = "lost_reset"
+patch = "tests/faults/reset_x_lost_reset.patch"
+command = "bash scripts/check_reset_x.sh"
+says = "RESET XCHECK FAIL"

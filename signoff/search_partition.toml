@@ -45,3 +45,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis, on the floorplan"
+
+# The project's own checks, each shown to fail on a planted fault
+[[fault]]
+name = "turned_sram"
+build = "openroad -exit -no_init tests/faults/floorplan_turned_sram.tcl"
+command = "make check-floorplan"
+says = "FLOORPLAN CHECK FAIL"
+needs = ["build/search_partition/place.odb"]
+
+[[fault]]
+name = "broken_chain"
+build = "openroad -exit -no_init tests/faults/scan_broken_chain.tcl"
+command = "make check-scan-shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/search_partition/place.odb"]

@@ -1,4 +1,5 @@
-// Four-state check: no control output of the top is unknown after reset
+// Four-state check: no control output of the top is unknown after reset.
+// Every sink holds its ready low, so a valid that lost its reset stays unknown.
 `timescale 1ns/1ps
 
 module reset_xcheck_tb;
@@ -35,7 +36,7 @@ module reset_xcheck_tb;
     .axil_clk       (axil_clk),
     .axil_rst_n     (axil_rst_n),
     .m_axi_arvalid  (m_axi_arvalid),
-    .m_axi_arready  (1'b1),
+    .m_axi_arready  (1'b0),
     .m_axi_araddr   (m_axi_araddr),
     .m_axi_arlen    (m_axi_arlen),
     .m_axi_rvalid   (1'b0),
@@ -48,7 +49,7 @@ module reset_xcheck_tb;
     .src_data       (128'd0),
     .src_sof        (1'b0),
     .res_valid      (res_valid),
-    .res_ready      (1'b1),
+    .res_ready      (1'b0),
     .res_data       (res_data),
     .s_axil_awaddr  (8'd0),
     .s_axil_awvalid (1'b0),
@@ -59,14 +60,14 @@ module reset_xcheck_tb;
     .s_axil_wready  (s_axil_wready),
     .s_axil_bresp   (s_axil_bresp),
     .s_axil_bvalid  (s_axil_bvalid),
-    .s_axil_bready  (1'b1),
+    .s_axil_bready  (1'b0),
     .s_axil_araddr  (8'd0),
     .s_axil_arvalid (1'b0),
     .s_axil_arready (s_axil_arready),
     .s_axil_rdata   (s_axil_rdata),
     .s_axil_rresp   (s_axil_rresp),
     .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (1'b1),
+    .s_axil_rready  (1'b0),
     .irq            (irq),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
