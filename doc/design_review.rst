@@ -29,7 +29,7 @@ level and its ``+test`` name, with partition for the testbench
        one 96-bit chain, and vertical buses may also use M7 over a 30 um band
        along each partition's port edge. The section now carries about 640
        wires on about 1,700 tracks.
-     - ``runs/top_groute.rst``, with the congestion map and a track count
+     - ``runs/armyworm_me_groute.rst``, with the congestion map and a track count
        for each spine section
    * - R2
      - Search points could fall outside the fetched window. With a 40-sample
@@ -94,7 +94,7 @@ level and its ``+test`` name, with partition for the testbench
        is 3% at 1.25 times. Bumps are a 50 um VDD and VSS checkerboard,
        modelled as pad footprints on M9. The top grid is run early with
        estimated partition currents.
-     - ``runs/top_ir_early.rst``, then the IR check at each level
+     - ``runs/armyworm_me_ir_early.rst``, then the IR check at each level
    * - R8
      - The outline's 20% growth allowance was below the kit's growth. Scan
        adds 11 to 13%, routing another 8 to 24%, and the SRAM inputs need
@@ -104,8 +104,8 @@ level and its ``+test`` name, with partition for the testbench
      - The outline is the synthesized cell area times 1.35 plus the macros,
        at 53%, about 21,800 um2 (198 x 110 um) at the first estimate, and the
        top is about 420 um wide.
-     - ``scripts/check_utilization`` on the placed and routed partition,
-       ``runs/partition_place.rst``
+     - ``scripts/check_floorplan.tcl`` on the placed and routed partition,
+       ``runs/search_partition_place.rst``
    * - S1
      - A predictor far outside the frame, for example a vector of (0, -72) at
        block (20, 3), put every point of the start stage outside the search
@@ -150,7 +150,7 @@ level and its ``+test`` name, with partition for the testbench
      - medium
      - M7 power straps run through the band between signal groups, and the
        partition's IR run is fed only where the top's M7 vias land.
-     - ``runs/top_ir_early.rst`` and the partition's IR run, not yet made
+     - ``runs/armyworm_me_ir_early.rst`` and the partition's IR run, not yet made
    * - S6
      - With the reset pin clearing registers directly, an ``axil_rst_n``
        that falls just before the ``clk`` edge at which the core copies the

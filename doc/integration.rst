@@ -213,7 +213,7 @@ at that power.
 The static drop may be 3% per rail at 1.25 times the virus power, which is
 2.4% at the virus power itself. The top takes 2.0% of it, from the bumps to
 the partition pins, and each partition 0.4%. The early top map, with every
-partition drawing its estimated current, is in ``runs/top_ir_early.rst``. The
+partition drawing its estimated current, is in ``runs/armyworm_me_ir_early.rst``. The
 final maps of both levels come with the hand-off views.
 
 Estimates

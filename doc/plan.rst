@@ -607,7 +607,7 @@ The project's own scripts cover the rest:
   through the hierarchy,
 * the SLVT share at each level (at most 28% of cells), the channel widths (at
   most 12 um) and the partition utilization (53%, in
-  ``scripts/check_utilization``).
+  ``scripts/check_floorplan.tcl``).
 
 CI runs the lock, design and bench checks, mutants, the flow through the
 partition's global placement, the early check of each level, and a script
@@ -633,25 +633,25 @@ by the measured value from the run named beside it.
      - first partition synthesis
    * - Partition outline
      - 198 x 110 um
-     - ``runs/partition_place.rst``
+     - ``runs/search_partition_place.rst``
    * - Partition utilization
      - 53%
-     - ``runs/partition_place.rst``
+     - ``runs/search_partition_place.rst``
    * - Top's own cells
      - 16,000
      - first top synthesis
    * - Top bounding box
      - 420 x 704 um
-     - ``runs/top_groute.rst``
+     - ``runs/armyworm_me_groute.rst``
    * - Spine section south of the inner corner
      - 640 wires, 37% of tracks
-     - ``runs/top_groute.rst``
+     - ``runs/armyworm_me_groute.rst``
    * - Partition current at the virus load
      - 29 mW SRAM, 10 to 15 mW logic
      - partition power check
    * - Top IR drop at the virus power
      - at most 2.0%
-     - ``runs/top_ir_early.rst``
+     - ``runs/armyworm_me_ir_early.rst``
    * - Longest search of one block
      - 4,474 cycles plus the swap
      - partition ``virus`` run
