@@ -12,18 +12,19 @@ set register_chain_input [get_ports {scan_in[34]}]
 set register_chain_output [get_ports {scan_out[34]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [concat $core_chain_inputs $register_chain_input]
 
-# The specification gives the scan ports no budget, so they count from the clock edge itself.
+# The specification gives the scan ports no budget. They take the source pixels' 300 ps, since they share the south
+# edge, and the functional SDC gives their paths the shift period.
 set core [at_mean_arrival clk]
 set registers [at_mean_arrival axil_clk]
 
 # Core chains
-set_input_delay {*}$core -max 0 $core_chain_inputs
+set_input_delay {*}$core -max 300 $core_chain_inputs
 set_input_delay {*}$core -min 0 $core_chain_inputs
-set_output_delay {*}$core -max 0 $core_chain_outputs
+set_output_delay {*}$core -max 300 $core_chain_outputs
 set_output_delay {*}$core -min 0 $core_chain_outputs
 
 # Register chain
-set_input_delay {*}$registers -max 0 $register_chain_input
+set_input_delay {*}$registers -max 300 $register_chain_input
 set_input_delay {*}$registers -min 0 $register_chain_input
-set_output_delay {*}$registers -max 0 $register_chain_output
+set_output_delay {*}$registers -max 300 $register_chain_output
 set_output_delay {*}$registers -min 0 $register_chain_output

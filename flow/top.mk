@@ -32,40 +32,62 @@ TOP_OPENROAD = TOP_BUILD=$(TOP_BUILD) TOP_SYNTH=$(TOP_SYNTH) TOP_DONT_USE="$(TOP
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-groute top-ir-early
 
-top-synth: $(TOP_BUILD)/synth.v
-top-floorplan: $(TOP_BUILD)/floorplan.odb
-top-pdn: $(TOP_BUILD)/pdn.odb
-top-place: $(TOP_BUILD)/placed.odb
-top-groute: $(TOP_BUILD)/groute.odb
-top-ir-early: $(TOP_BUILD)/ir_early/spread/drop.rpt
+# Each stage is redone when the content of its inputs or settings changes,
+# as for the partition (scripts/flow_redo.py)
+TOP_SETTINGS := --setting "$(TOP_DONT_USE)" --setting "$(TOP_THREADS)"
+TOP_REDO = python3 scripts/flow_redo.py
 
-$(TOP_SYNTH)/1_synth.odb: $(TOP_RTL) constraints/armyworm_me.func.sdc flow/armyworm_me/config.mk $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
-	$(TOP_ORFS) synth
+top-synth:
+	@mkdir -p $(TOP_BUILD)
+	@$(TOP_REDO) check $(TOP_BUILD)/synth.stamp --output $(TOP_BUILD)/synth.v $(TOP_SETTINGS) \
+	  $(TOP_RTL) constraints/armyworm_me.func.sdc flow/armyworm_me/config.mk $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) || { \
+	  $(TOP_ORFS) clean_synth > /dev/null && \
+	  $(TOP_ORFS) synth && \
+	  cp $(TOP_SYNTH)/1_2_yosys.v $(TOP_BUILD)/synth.v && \
+	  $(TOP_REDO) write $(TOP_BUILD)/synth.stamp $(TOP_SETTINGS) \
+	    $(TOP_RTL) constraints/armyworm_me.func.sdc flow/armyworm_me/config.mk $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB); }
 
-$(TOP_BUILD)/synth.v: $(TOP_SYNTH)/1_synth.odb
-	cp $(TOP_SYNTH)/1_2_yosys.v $@
-
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/armyworm_me/floorplan.tcl
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/floorplan.log flow/armyworm_me/floorplan.tcl
+top-floorplan: top-synth
+	@$(TOP_REDO) check $(TOP_BUILD)/floorplan.stamp --output $(TOP_BUILD)/floorplan.odb $(TOP_SETTINGS) \
+	  $(TOP_BUILD)/synth.stamp flow/armyworm_me/floorplan.tcl flow/armyworm_me/load.tcl || { \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/floorplan.log flow/armyworm_me/floorplan.tcl && \
+	  $(TOP_REDO) write $(TOP_BUILD)/floorplan.stamp $(TOP_SETTINGS) \
+	    $(TOP_BUILD)/synth.stamp flow/armyworm_me/floorplan.tcl flow/armyworm_me/load.tcl; }
 
 # The bump list is written beside the grid, so that signoff and the early IR run feed the same points.
-$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb flow/armyworm_me/pdn.tcl scripts/top_bumps.tcl
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/pdn.log flow/armyworm_me/pdn.tcl
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/bumps.log scripts/top_bumps.tcl
+top-pdn: top-floorplan
+	@$(TOP_REDO) check $(TOP_BUILD)/pdn.stamp --output $(TOP_BUILD)/pdn.odb $(TOP_SETTINGS) \
+	  $(TOP_BUILD)/floorplan.stamp flow/armyworm_me/pdn.tcl scripts/top_bumps.tcl || { \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/pdn.log flow/armyworm_me/pdn.tcl && \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/bumps.log scripts/top_bumps.tcl && \
+	  $(TOP_REDO) write $(TOP_BUILD)/pdn.stamp $(TOP_SETTINGS) \
+	    $(TOP_BUILD)/floorplan.stamp flow/armyworm_me/pdn.tcl scripts/top_bumps.tcl; }
 
-$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/pdn.odb flow/armyworm_me/place.tcl
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/place.log flow/armyworm_me/place.tcl
-	openroad -python -exit scripts/top_picture.py placement $@ $(TOP_BUILD)/placed.png
+top-place: top-pdn
+	@$(TOP_REDO) check $(TOP_BUILD)/place.stamp --output $(TOP_BUILD)/placed.odb $(TOP_SETTINGS) \
+	  $(TOP_BUILD)/pdn.stamp flow/armyworm_me/place.tcl || { \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/place.log flow/armyworm_me/place.tcl && \
+	  openroad -python -exit scripts/top_picture.py placement $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.png && \
+	  $(TOP_REDO) write $(TOP_BUILD)/place.stamp $(TOP_SETTINGS) \
+	    $(TOP_BUILD)/pdn.stamp flow/armyworm_me/place.tcl; }
 
-$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/placed.odb flow/armyworm_me/groute.tcl scripts/top_spine_tracks.py
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/groute.log flow/armyworm_me/groute.tcl
-	openroad -python -exit scripts/top_spine_tracks.py $@ $(TOP_BUILD)/spine_tracks.rpt
-	openroad -python -exit scripts/top_picture.py congestion $@ $(TOP_BUILD)/congestion.png
+top-groute: top-place
+	@$(TOP_REDO) check $(TOP_BUILD)/groute.stamp --output $(TOP_BUILD)/groute.odb $(TOP_SETTINGS) \
+	  $(TOP_BUILD)/place.stamp flow/armyworm_me/groute.tcl scripts/top_spine_tracks.py || { \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/groute.log flow/armyworm_me/groute.tcl && \
+	  openroad -python -exit scripts/top_spine_tracks.py $(TOP_BUILD)/groute.odb $(TOP_BUILD)/spine_tracks.rpt && \
+	  openroad -python -exit scripts/top_picture.py congestion $(TOP_BUILD)/groute.odb $(TOP_BUILD)/congestion.png && \
+	  $(TOP_REDO) write $(TOP_BUILD)/groute.stamp $(TOP_SETTINGS) \
+	    $(TOP_BUILD)/place.stamp flow/armyworm_me/groute.tcl scripts/top_spine_tracks.py; }
 
-$(TOP_BUILD)/ir_early/spread/drop.rpt: $(TOP_BUILD)/placed.odb flow/armyworm_me/ir_early.tcl flow/armyworm_me/bumps.toml
-	TOP_IR_VIEW=spread $(TOP_OPENROAD) -log $(TOP_BUILD)/ir_early.log flow/armyworm_me/ir_early.tcl
-	cat $@
-	for net in VDD VSS; do \
-	  openroad -python -exit scripts/top_picture.py ir $(TOP_BUILD)/placed.odb $(TOP_BUILD)/ir_early/spread/$$net.png \
-	    $(TOP_BUILD)/ir_early/spread/$$net.voltage.csv; \
-	done
+top-ir-early: top-place
+	@$(TOP_REDO) check $(TOP_BUILD)/ir_early.stamp --output $(TOP_BUILD)/ir_early/spread/drop.rpt $(TOP_SETTINGS) \
+	  $(TOP_BUILD)/place.stamp flow/armyworm_me/ir_early.tcl flow/armyworm_me/bumps.toml || { \
+	  TOP_IR_VIEW=spread $(TOP_OPENROAD) -log $(TOP_BUILD)/ir_early.log flow/armyworm_me/ir_early.tcl && \
+	  cat $(TOP_BUILD)/ir_early/spread/drop.rpt && \
+	  for net in VDD VSS; do \
+	    openroad -python -exit scripts/top_picture.py ir $(TOP_BUILD)/placed.odb $(TOP_BUILD)/ir_early/spread/$$net.png \
+	      $(TOP_BUILD)/ir_early/spread/$$net.voltage.csv || exit 1; \
+	  done && \
+	  $(TOP_REDO) write $(TOP_BUILD)/ir_early.stamp $(TOP_SETTINGS) \
+	    $(TOP_BUILD)/place.stamp flow/armyworm_me/ir_early.tcl flow/armyworm_me/bumps.toml; }

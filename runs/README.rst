@@ -25,8 +25,8 @@ so their figures are estimates.
      -
      -
      - not run
-     - die 440.664 x 747.080 um, L 246,908 um2; top cells 3,718 um2
-   * - ``armyworm_me_place``
+     - die 426.300 x 722.780 um (L 231,091 um2); top cells 3,718 um2
+   * - ``armyworm_me_place``, first abstract
      - top
      - placement, ideal clocks
      - -28 ps
@@ -34,14 +34,23 @@ so their figures are estimates.
      - +5.4 ps
      -
      - not run
-     - 30,454 top cells, 4,551 um2 with buffers
+     - 30,454 top cells, 4,551 um2
+   * - ``armyworm_me_place``, latest abstract
+     - top
+     - placement, ideal clocks
+     - -338 ps (partition model)
+     - -7,481 ps
+     - -462 ps (partition model)
+     -
+     - not run
+     - 30,574 top cells, 4,515 um2
    * - ``armyworm_me_groute``
      - top
      - global route (CUGR)
-     - -5,318 ps (detours)
-     - -442,338 ps
-     - +6.3 ps
-     - 119,662
+     - -5,675 ps (detours)
+     - -578,639 ps
+     - -462 ps
+     - 115,042
      - not run
      - as placed
    * - ``armyworm_me_ir_early``
@@ -52,4 +61,4 @@ so their figures are estimates.
      -
      -
      - not run
-     - 0.56% worst drop (spread view), 3.37% (abstract as written)
+     - worst drop 0.49% (spread view), 3.31% (abstract as written)

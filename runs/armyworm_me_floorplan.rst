@@ -1,10 +1,10 @@
 Top floorplan and power grid
 ============================
 
-The first top floorplan was built from the partition's abstract as written from its placed database
-(``write_abstract_lef`` and ``write_timing_model`` at SS, copied out of the partition build). That outline is
-208.332 x 117.18 um, larger than the first estimate of 198 x 110 um, so every figure here is an estimate until the
-partition is frozen. The scripts read the size from the abstract and derive the rest.
+The top floorplan was built from the partition's abstract as written from its placed database
+(``write_abstract_lef`` and ``write_timing_model`` at SS). The partition's outline moved while this work ran, from
+208.332 x 117.18 um to 201.15 x 113.13 um, against the first estimate of 198 x 110 um, so every figure here is an
+estimate until the partition is frozen. The scripts read the size from the abstract and derive the rest.
 
 Outline
 -------
@@ -18,32 +18,38 @@ then exactly 12 um. The height takes six slots, five 4 um gaps and two 12 um mar
 
    * - Figure
      - Estimate (198 x 110)
-     - This run (208.332 x 117.18)
+     - First abstract (208.332 x 117.18)
+     - Latest abstract (201.15 x 113.13)
    * - Die, W x H
      - 420 x 704 um
      - 440.664 x 747.080 um
+     - 426.300 x 722.780 um
    * - Inner corner
      - (210, 352)
      - (220.332, 373.540)
-   * - Top cells after synthesis
-     - 16,000 planned
-     - 26,557 (7,658 flops), 3,718 um2
-   * - Threshold mix of the top's cells
-     - SLVT at most 28%
-     - LVT 30.6%, RVT 44.2%, SLVT 25.2%
+     - (213.150, 361.390)
    * - Row area left for the top
      -
      - 46,042 um2
+     - 43,665 um2
+   * - Top cells after synthesis
+     - 16,000 planned
+     - 26,557 (7,658 flops), 3,718 um2
+     - the same
+   * - Threshold mix of the top's cells
+     - SLVT at most 28%
+     - LVT 30.6%, RVT 44.2%, SLVT 25.2%
+     - the same
 
-``place_macro`` snapped the partitions onto the M4 pin tracks, so slot 1 starts at 133.200 and slot 4 at 496.752 um
-rather than at the nominal 133.180 and 496.720. The top has 66% more cells than the 16,000 of the plan, still less than
-a tenth of its row area.
+``place_macro`` snapped the partitions onto the M4 pin tracks, so with the latest abstract slot 1 starts at
+129.168 um and slot 4 at 480.528 um rather than at the nominal 129.130 and 480.520. The top has 66% more cells than
+the 16,000 of the plan, still less than a tenth of its row area.
 
 Notch edge rows
 ---------------
 
-With the partition at 117.18 um, H/2 fell exactly on a row boundary. The rows below the notch then had their top rail
-on the notch's south edge, and ``pdngen`` dropped that rail's vias into the notch obstruction::
+With the first abstract and 6 um gaps, H/2 fell exactly on a row boundary. The rows below the notch then had their
+top rail on the notch's south edge, and ``pdngen`` dropped that rail's vias into the notch obstruction::
 
     [WARNING PSM-0038] Unconnected shape on net VDD at (224.532um, 378.531um) - (224.640um, 378.549um), layer: M1.
     [WARNING PSM-0039] Unconnected instance TAP_TAPCELL_ROW_1400_8945/VDD at location (224.586um, 378.540um).
@@ -58,8 +64,9 @@ Grid and bumps
 M7 straps of 0.544 um stand in VDD and VSS pairs every 10.8 um over both columns, through the 30 um port bands,
 with the last pair 1.5 um inside each port edge. The spine has one 0.16 um pair. M8 and M9 straps are 2 um wide,
 6 um apart per net. The 50 um bump checkerboard is centred on the inner corner and keeps 84 bumps, 42 per net, whose
-16 um pads lie wholly over the L. ``scripts/top_bumps.tcl`` turned them into 816 VDD and 760 VSS feed points on the
-M9 straps, in ``flow/armyworm_me/bumps.toml``.
+16 um pads lie wholly over the L. ``scripts/top_bumps.tcl`` turned them into 784 VDD and 760 VSS feed points on the
+M9 straps of the latest grid, in ``flow/armyworm_me/bumps.toml``. The file follows the die, so it is written again
+whenever the partition's outline moves.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +78,7 @@ M9 straps, in ``flow/armyworm_me/bumps.toml``.
      - PSM-0069 on VDD
      - all shapes connected
    * - Vias dropped by pdngen (PDN-0195)
-     - 31 (first stand-in run, rows on the die edge)
+     - 31 (a stand-in netlist with rows on the die edge)
      - 0
 
 Not checked here: DRC of the grid's via arrays (the deck was not run), and the grid against the partition's final

@@ -2,8 +2,8 @@ Top global route and spine sections
 ===================================
 
 This run placed the top's own cells on the floorplan of the same name and routed them globally on M2 to M7, to
-measure the spine section by section. The partition is its abstract from the partition's placed database, so the
-figures are estimates. ``scripts/top_spine_tracks.py`` counts the global route's guides on M3, M5 and M7 that cross
+measure the spine section by section. The partition is its latest abstract (201.15 x 113.13 um) from the
+partition's placed database, so the figures are estimates. ``scripts/top_spine_tracks.py`` counts the global route's guides on M3, M5 and M7 that cross
 a horizontal cut 2 um inside each partition edge and 1 um south of the inner corner, and sets them against the
 tracks that no supply strap or partition obstruction covers.
 
@@ -11,7 +11,7 @@ FastRoute and the M7 bands
 --------------------------
 
 The first global routes used FastRoute, the default. The FastRoute figures below come from a route without
-congestion iterations on the previous placement, which had 6 um gaps. It left the M7 bands over the partitions empty and piled the
+congestion iterations on an earlier placement with the first abstract (208.332 x 117.18 um) and 6 um gaps. It left the M7 bands over the partitions empty and piled the
 buses into the 12 um spine, and a run with 20 congestion iterations had not ended after 25 minutes. The router's
 own gcell figures showed why: over every partition each layer, M7 included, was full before a wire was routed.
 
@@ -33,7 +33,7 @@ own gcell figures showed why: over every partition each layer, M7 included, was 
 
 FastRoute blocks the layer above a macro's highest obstruction, so a partition that stops at M6 takes M7 away too.
 The CUGR router (``global_route -use_cugr``) keeps to the abstract's obstructions, and ``groute.tcl`` now uses it.
-With it the bands carry wires (256 and 247 on M7 at the cut between rows 0 and 1, against 17 and 13 with
+With it the bands carry wires (252 and 243 on M7 at the cut between rows 0 and 1, against 17 and 13 with
 FastRoute), and the route takes three minutes.
 
 Spine sections
@@ -42,9 +42,9 @@ Spine sections
 ::
 
     Routing statistics
-    Wire length:           28718953
-    Total wire overflow:   119662
-    Min resource:          -16.03333333333333
+    Wire length:           27689400
+    Total wire overflow:   115042
+    Min resource:          -14.277192982456143
 
 .. list-table::
    :header-rows: 1
@@ -55,38 +55,38 @@ Spine sections
      - Use
      - Spine M3 / M5 / M7 use
    * - Partition 0, north edge
-     - 963
-     - 1,577
-     - 61%
+     - 911
+     - 1,574
+     - 58%
      -
    * - Partition 1, south edge (rows 0 to 1)
-     - 1,421
-     - 1,580
-     - 90%
-     - 116% / 93% / 90%
+     - 1,433
+     - 1,577
+     - 91%
+     - 126% / 95% / 86%
    * - Partition 2, south edge (rows 1 to 2)
-     - 1,158
-     - 1,580
-     - 73%
+     - 1,174
+     - 1,577
+     - 74%
      -
    * - Just south of the inner corner
-     - 898
-     - 4,499 (in the gap M3 and M5 are free beside the spine)
+     - 885
+     - 4,497 (in the gap M3 and M5 are free beside the spine)
      - 20%
-     - 84% / 78% / 66%
+     - 80% / 74% / 62%
    * - Partition 3, south edge
-     - 571
+     - 523
      - 1,171
-     - 49%
-     - 76% / 69% / 66%
+     - 45%
+     - 68% / 65% / 53%
    * - Partition 4, south edge
-     - 513
+     - 506
      - 1,168
-     - 44%
+     - 43%
      -
 
-Free tracks are the spine's M3, M5 and M7 and the bands' M7 after the straps: 332, 249 and 180 in the spine and
-409 or 410 in each band. The router's capacity is a quarter less, for the layer adjustment of 0.25. The full table
+Free tracks are the spine's M3, M5 and M7 and the bands' M7 after the straps: about 332, 249 and 180 in the spine
+and 408 or 409 in each band. The router's capacity is a quarter less, for the layer adjustment of 0.25. The full table
 is ``build/armyworm_me/spine_tracks.rpt``, and the congestion picture is ``armyworm_me_congestion.png``.
 
 .. image:: armyworm_me_congestion.png
@@ -104,7 +104,7 @@ southern sections to about the corner's count. That is an RTL change and was not
 
 The overflowing nets detour through the 4 um gaps between the rows, which show as red bars across the whole width,
 and through the partitions' M3 near their port edges. The timing after global route is therefore not meaningful
-yet: one AND3 output in the fill stage of partition 5 carries 184.5 fF and 1.96 ns of wire.
+yet: on the first abstract, one AND3 output in the fill stage of partition 5 carried 184.5 fF and 1.96 ns of wire.
 
 .. list-table::
    :header-rows: 1
@@ -114,15 +114,15 @@ yet: one AND3 output in the fill stage of partition 5 carries 184.5 fF and 1.96 
      - CUGR, after
    * - Wires on the band M7 at the rows 0 to 1 cut
      - 30
-     - 503
+     - 495
    * - Spine M3 / M5 / M7 use at the rows 0 to 1 cut
      - 140% / 125% / 113%
-     - 116% / 93% / 90%
+     - 126% / 95% / 86%
    * - Overflow
      - not finished in 25 min
-     - 119,662
+     - 115,042 (119,662 on the first abstract)
    * - Worst setup slack, global-route parasitics
      - not reached
-     - -5,318 ps (detours)
+     - -5,675 ps (detours)
 
 Not run: detailed routing, DRC, antenna and timing repair after the global route.

@@ -2,6 +2,7 @@
 # Four-state Icarus run of the top: no control output unknown after reset.
 set -euo pipefail
 cd "$(dirname "$0")/.."
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 out=build/checks/reset_x
 mkdir -p "$out"

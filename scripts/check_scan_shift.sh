@@ -3,6 +3,7 @@
 # Usage: check_scan_shift.sh LEVEL DATABASE CHAIN_LIST
 set -euo pipefail
 cd "$(dirname "$0")/.."
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 level=$1
 database=$2

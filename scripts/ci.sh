@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-jobs=${CI_JOBS:-8}
+jobs=${CI_JOBS:-14}
 passed=0
 failed=0
 failures=""

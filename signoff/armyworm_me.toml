@@ -1,5 +1,6 @@
 # Armyworm-ME top sign-off
-include = "signoff/armyworm_me.limits.toml"
+# The bump list is written by scripts/top_bumps.tcl from the top grid
+include = ["signoff/armyworm_me.limits.toml", "flow/armyworm_me/bumps.toml"]
 design = "design.json"
 
 # The register clock is divided from the core clock outside the block
@@ -9,6 +10,45 @@ related_clocks = [["clk", "axil_clk"]]
 synth = "build/armyworm_me/synth.v"
 odb = "build/armyworm_me/final.odb"
 gds = "build/armyworm_me/final.gds"
+
+# Drivers and loads of every port, in both modes: a spine register's buffer
+# outside, as inside the partition
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# The specification gives the scan ports no budget. They take the source
+# pixels' 300 ps, since they share the south edge.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+# In shift mode the functional ports keep their budgets
+[[timing.port]]
+name = "m_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "src_*"
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.335]
+output_ns = [0.0, 0.335]
+
+[[timing.port]]
+name = ["s_axil_*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 0.840]
+output_ns = [0.0, 0.840]
 
 # SRAMs, with our own models: the kit's OR each write into the old word
 [[macro]]

@@ -78,8 +78,8 @@ foreach inst [$block getInsts] {
         psm::set_inst_power $inst [sta::cmd_scene] [expr {$top_watts * $share}]
     }
 }
-puts [format "Load: %d partitions at %.1f mW and %.1f mW of top cells, %.1f mW in all" $partitions \
-    [expr {$partition_watts * 1e3}] [expr {$top_watts * 1e3}] [expr {($partitions * $partition_watts + $top_watts) * 1e3}]]
+puts [format "Load: %d partitions at %.1f mW and %.1f mW of top cells" $partitions [expr {$partition_watts * 1e3}] \
+    [expr {$top_watts * 1e3}]]
 
 # Feed points from the bump list
 set text [read [open flow/armyworm_me/bumps.toml]]
@@ -125,8 +125,9 @@ proc feed_at_bumps {block tech dbu net points} {
     $pin setPlacementStatus FIRM
 }
 
+set total_mw [expr {($partitions * $partition_watts + $top_watts) * 1e3}]
 set report [open $out/drop.rpt w]
-puts $report "Early static IR drop, $view partition view, [format %.1f [expr {($partitions * $partition_watts + $top_watts) * 1e3}]] mW at $supply V"
+puts $report [format "Early static IR drop, %s partition view, %.1f mW at %s V" $view $total_mw $supply]
 foreach net {VDD VSS} {
     feed_at_bumps $block $tech $dbu $net $points($net)
     analyze_power_grid -net $net -voltage_file $out/$net.voltage.csv
