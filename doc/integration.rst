@@ -2,7 +2,7 @@ Armyworm-ME integration notes
 =============================
 
 Armyworm-ME is handed to chip integration as one hardened L-shaped block,
-about 420 x 704 um, whose northeast quarter is left free for the
+426.3 x 722.8 um as now placed, whose northeast quarter is left free for the
 mode-decision block. It holds eight hardened copies of ``search_partition``
 and the top's own logic, routes signals up to M7, and carries power on M8 and
 M9 from its own bumps. Results leave on the notch edge, right beside the
@@ -16,9 +16,12 @@ views themselves are the reference once they exist.
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/handoff/``, taking the layout
-from the top's routed database and the netlists and parasitics from the
-sign-off runs of both levels.
+The views will be written by a ``make handoff`` target into
+``build/handoff/``, taking the layout from the top's routed database and the
+netlists and parasitics from the sign-off runs of both levels. That target
+does not exist yet, because neither level is routed. Only the partition's
+abstract and Liberty models, from its placed database, are built today
+(``make partition-abstract``).
 
 .. list-table::
    :header-rows: 1

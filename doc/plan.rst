@@ -82,8 +82,10 @@ Units
        of point lists, and takes the stage decisions.
 
 C is the parameter ``CANDIDATES``, the number of horizontally adjacent
-candidates evaluated together. It is 8 as built. Any value from 6 to 10 keeps
-the search within its cycle budget.
+candidates evaluated together. Any value from 6 to 10 keeps the search within
+its cycle budget. It is 6 as built: the first synthesis gave 29,070 cells a
+partition at 8, 27,159 at 7 and 24,457 at 6, and 6 comes nearest the planned
+25,000 (``runs/search_partition_place.rst``).
 
 Data flow
 ---------
@@ -301,6 +303,12 @@ rows above and below it, which gives 110 um. The width is then 21,814 / 110,
 about 198 um. The utilization counts standard cells with taps plus macros
 over the core area, and must be 53% on the frozen outline.
 
+The outline was then set the same way from the first synthesis at
+CANDIDATES 6, whose cells take 3,355 um2: 3,355 x 1.35 + 7,174 = 11,703 um2
+at 53% is 22,081 um2, a core of 199.0 x 111.0 um and a die of 201.2 x
+113.1 um with its 1.08 um margin. ``flow/search_partition/outline.tcl``
+holds it.
+
 Top
 ~~~
 
@@ -350,6 +358,9 @@ The main sizes follow from the partition outline:
   southeast column ends at 350 um, just below the notch.
 * Every channel is at most 12 um wide. The spine is 12 um, the gaps 4 um
   and the margins 12 um.
+
+With the partition's die of 201.15 x 113.13 um the same rules give a top of
+426.3 x 722.8 um (``runs/armyworm_me_floorplan.rst``).
 
 Slot 3 is placed at the inner corner on purpose. That corner has bumps on one
 side only and so gets the least current, and slot 3 is mostly empty (the top's
@@ -619,8 +630,13 @@ stands in ``signoff/pending`` with its figure.
 Planned figures
 ---------------
 
-No layout has been built yet. These figures are planned, and each is replaced
-by the measured value from the run named beside it.
+These figures were planned before any layout. The measured values so far are
+in the table of runs (``runs/README.rst``) and in the records named here:
+24,457 partition cells at CANDIDATES 6, a partition core of 199.0 x 111.0 um
+at 50.2% utilization when placed, 26,557 top cells, a top of 426.3 x 722.8 um,
+885 vertical wires just south of the inner corner after the first global
+route, 0.49% top IR drop in the early run, and a longest search of 4,335
+cycles.
 
 .. list-table::
    :header-rows: 1

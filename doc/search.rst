@@ -8,7 +8,7 @@ the RTL follow it bit for bit.
 Terms
 -----
 
-``C`` is ``CANDIDATES`` (6 to 10, 8 as built) and ``H = C / 2``, rounded
+``C`` is ``CANDIDATES`` (6 to 10, 6 as built) and ``H = C / 2``, rounded
 down. A window is 80 samples by 48 rows of 8-bit luma, ``W[y][x]``. The
 source block is 16 by 16 samples ``S[r][j]``, each bits 9:2 of the 10-bit
 input sample. A candidate is a window offset ``(x, y)`` with ``0 <= x <= 64``
@@ -78,7 +78,8 @@ The result of a reference is its running best: vector, cost and SAD.
 Bound
 -----
 
-A reference evaluates at most 2 + 28 + 9 K + 24 groups: 135 with ``C = 8``.
+A reference evaluates at most 2 + 28 + 9 K + 24 groups: 135 with ``C`` from 6
+to 8, where ``K`` is 9.
 A group takes 16 cycles, so both references take at most 4,320 cycles of
 reads, and the stage changes and the buffer swap fit into the 480 cycles
 that remain of 4,800.
