@@ -17,6 +17,24 @@ so their figures are estimates.
      - Overflow
      - DRC
      - Area
+   * - ``search_partition_place``
+     - partition
+     - placement, ideal clocks, CANDIDATES 8 (first)
+     - -329 ps
+     - -146,180 ps
+     -
+     -
+     - not run
+     - 29,070 cells synthesized
+   * - ``search_partition_place``
+     - partition
+     - placement, ideal clocks, CANDIDATES 6, setup repair
+     - +1.1 ps
+     - 0
+     -
+     -
+     - not run
+     - 24,773 cells placed, 50.2% of a 199.0 x 111.0 um core
    * - ``armyworm_me_floorplan``
      - top
      - floorplan and grid
