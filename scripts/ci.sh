@@ -32,8 +32,8 @@ signoff_step() {
 }
 
 step model python3 -m pytest -q model
-step partition_function signoff_step build/ci/search_partition signoff/search_partition.toml --only lock,design,bench,mutants
-step top_function signoff_step build/ci/armyworm_me signoff/armyworm_me.toml --only lock,design,bench,mutants
+step partition_function signoff_step build/ci/search_partition signoff/search_partition.toml --only lock,design,bench,coverage,mutants
+step top_function signoff_step build/ci/armyworm_me signoff/armyworm_me.toml --only lock,design,bench,coverage,mutants
 step reset_x bash scripts/check_reset_x.sh
 step partition_place make --no-print-directory partition-place
 step partition_early signoff_step build/ci/search_partition.early signoff/search_partition.toml --early build/search_partition/place.odb

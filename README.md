@@ -38,7 +38,7 @@ benches and partition flow) and from the top runs recorded in `runs/`.
 
 What is closed: the specification (`doc/`), the reference model, the full RTL,
 both self-checking benches (6 runs at the partition, 11 at the top, all
-passing, mutants passing at both levels), constraints by mode, synthesis,
+passing, with line and branch coverage and mutants passing at both levels), constraints by mode, synthesis,
 floorplan, power grid, scan stitching and placement of the partition, the
 top's L floorplan, grid, placement, global route and early IR run, and the
 project's own floorplan, scan-shift and four-state reset checks.
@@ -46,7 +46,7 @@ project's own floorplan, scan-shift and four-state reset checks.
 What is open: the partition's clock tree, routing, hold repair and GDS, the
 top's clock tree and routing with the partition's final views, the full
 sign-off at both levels, flat timing and skew through the hierarchy, the
-partition's IR run, coverage in CI, and the hand-off views. The open items
+partition's IR run, and the hand-off views. The open items
 stand in `signoff/pending`.
 
 ## Building and testing
@@ -57,7 +57,7 @@ Verilog, KLayout, and the sign-off command `signoff`, which the project needs
 and does not contain. Python 3 with numpy and pytest runs the model.
 
 The test command is `bash .ci/run`, which installs what it needs and runs
-`make ci`: the model's tests, `signoff run --only lock,design,bench,mutants`
+`make ci`: the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the four-state reset check, the partition through placement
 with the floorplan and scan target check, and `signoff run --early` on the
 placed partition and the synthesized top.
