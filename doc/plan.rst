@@ -344,7 +344,7 @@ southeast column three partitions:
      - Partition 0, R0
    * - Southeast column
      - 240 to 350, 126 to 236, 12 to 122
-     - Partitions 5, 6 and 7, MY
+     - Partitions 7, 6 and 5, MY
 
 The main sizes follow from the partition outline:
 
@@ -368,9 +368,11 @@ side only and so gets the least current, and slot 3 is mostly empty (the top's
 sit on the west edge at slot 3, beside the fetch engine, predictor, window
 mapper, registers, the window side of the dispatcher and the collector. The
 fill bus leaves slot 3 into the spine at the inner corner and turns north and
-south, with a pipeline register at every partition. Source rows go straight
-up the spine from the south-edge registers. The result chain runs along the
-spine to the collector and leaves on the notch edge just above the inner
+south, with one pipeline register in each row of partitions, shared by the
+row's west and east partitions (rows 0 to 2 hold partitions 0 and 5, 1 and
+6, 2 and 7). Source rows go straight up the spine from the south-edge
+registers, through the same row stages. The result chain runs along the
+spine, one stage a row, to the collector and leaves on the notch edge just above the inner
 corner. AXI4-Lite is registered at the south edge and brought up to slot 3.
 Horizontal top wiring stays in slot 3 and the margins.
 

@@ -2,7 +2,8 @@
 // a block's descriptor once its partition has a free fill buffer, starts the
 // fetch and forwards the fill beats. The source side packs pairs of beats
 // into rows, handles frame starts, short and long frames, and takes the set.
-// Both buses run up the spine through a register at every partition.
+// Both buses run along the spine through one register per row, shared by
+// the row's partitions.
 module dispatcher (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -62,11 +63,12 @@ module dispatcher (
   input  logic [7:0]             row_ready
 );
 
-  // Upstream neighbour of partitions 7 down to 0, where 8 is the root. Fill
-  // runs from slot 3 north through 3, 4 and south through 2, 1, 0, 5, 6, 7.
-  // Source runs from the south edge up through 0 to 4 and through 5 to 7.
-  localparam logic [31:0] FILL_UPSTREAM = {4'd6, 4'd5, 4'd0, 4'd3, 4'd8, 4'd8, 4'd2, 4'd1};
-  localparam logic [31:0] SOURCE_UPSTREAM = {4'd6, 4'd5, 4'd8, 4'd3, 4'd2, 4'd1, 4'd0, 4'd8};
+  // Upstream neighbour of slots 5 down to 0. Slot 3 holds no partition, so
+  // index 3 is the root of both chains. Fill runs from slot 3 north through
+  // slots 4, 5 and south through rows 2, 1, 0. Source runs from the south
+  // edge up through rows 0, 1, 2 and on through slots 4, 5.
+  localparam logic [23:0] FILL_UPSTREAM = {4'd4, 4'd3, 4'd3, 4'd3, 4'd2, 4'd1};
+  localparam logic [23:0] SOURCE_UPSTREAM = {4'd4, 4'd2, 4'd3, 4'd1, 4'd0, 4'd3};
 
   logic                  set_clk;
   logic [7:0]            lambda;
@@ -130,17 +132,17 @@ module dispatcher (
   logic [255:0]          descriptor;
   logic                  root_clk;
 
-  // Spine chains, index 8 is the root
-  logic [8:0]            chain_rst_n;
-  logic [8:0]            chain_valid;
-  logic [8:0][2:0]       chain_target;
-  logic [8:0]            chain_desc;
-  logic [8:0][7:0]       chain_addr;
-  logic [8:0][255:0]     chain_data;
+  // Spine chains by slot, index 3 is the root
+  logic [5:0]            chain_rst_n;
+  logic [5:0]            chain_valid;
+  logic [5:0][2:0]       chain_target;
+  logic [5:0]            chain_desc;
+  logic [5:0][7:0]       chain_addr;
+  logic [5:0][255:0]     chain_data;
   logic [7:0]            stage_free;
-  logic [8:0]            row_chain_valid;
-  logic [8:0][2:0]       row_chain_target;
-  logic [8:0][127:0]     row_chain_data;
+  logic [5:0]            row_chain_valid;
+  logic [5:0][2:0]       row_chain_target;
+  logic [5:0][127:0]     row_chain_data;
   logic [7:0]            stage_ready;
 
   // Core copy of the set, taken only while PENDING holds the staged set still
@@ -334,9 +336,9 @@ module dispatcher (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_chain_valid[8] <= 1'b0;
+      row_chain_valid[3] <= 1'b0;
     end else begin
-      row_chain_valid[8] <= beat_go & beat_index[0];
+      row_chain_valid[3] <= beat_go & beat_index[0];
     end
   end
 
@@ -348,8 +350,8 @@ module dispatcher (
   );
 
   always_ff @(posedge row_clk) begin
-    row_chain_target[8] <= source_partition;
-    row_chain_data[8] <= {beat_samples, half_row};
+    row_chain_target[3] <= source_partition;
+    row_chain_data[3] <= {beat_samples, half_row};
   end
 
   always_ff @(posedge clk) begin
@@ -409,9 +411,9 @@ module dispatcher (
   // Fill bus root, descriptors in gaps between fill beats
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chain_valid[8] <= 1'b0;
+      chain_valid[3] <= 1'b0;
     end else begin
-      chain_valid[8] <= beat_valid | send_descriptor;
+      chain_valid[3] <= beat_valid | send_descriptor;
     end
   end
 
@@ -423,26 +425,28 @@ module dispatcher (
   );
 
   always_ff @(posedge root_clk) begin
-    chain_desc[8] <= ~beat_valid;
-    chain_addr[8] <= {beat_reference, beat_addr};
+    chain_desc[3] <= ~beat_valid;
+    chain_addr[3] <= {beat_reference, beat_addr};
     if (beat_valid) begin
-      chain_target[8] <= data_partition;
-      chain_data[8] <= beat_data;
+      chain_target[3] <= data_partition;
+      chain_data[3] <= beat_data;
     end else begin
-      chain_target[8] <= issue_partition;
-      chain_data[8] <= descriptor;
+      chain_target[3] <= issue_partition;
+      chain_data[3] <= descriptor;
     end
   end
 
-  assign chain_rst_n[8] = rst_n;
+  assign chain_rst_n[3] = rst_n;
 
-  // Spine stages
-  for (genvar p = 0; p < 8; p++) begin : g_stage
-    localparam int FILL_FROM = int'(FILL_UPSTREAM[4 * p +: 4]);
-    localparam int SOURCE_FROM = int'(SOURCE_UPSTREAM[4 * p +: 4]);
+  // Row stages. Rows 0 to 2 each serve a west partition and the mirrored
+  // east partition beside it, slots 4 and 5 one partition each.
+  for (genvar row = 0; row < 3; row++) begin : g_row
+    localparam int FILL_FROM = int'(FILL_UPSTREAM[4 * row +: 4]);
+    localparam int SOURCE_FROM = int'(SOURCE_UPSTREAM[4 * row +: 4]);
 
     fill_stage #(
-      .INDEX (3'(p))
+      .PARTITIONS (2),
+      .INDEX      ({3'(row + 5), 3'(row)})
     ) u_fill_stage (
       .clk             (clk),
       .rst_n           (rst_n),
@@ -453,19 +457,20 @@ module dispatcher (
       .upstream_desc   (chain_desc[FILL_FROM]),
       .upstream_addr   (chain_addr[FILL_FROM]),
       .upstream_data   (chain_data[FILL_FROM]),
-      .stage_rst_n     (chain_rst_n[p]),
-      .stage_valid     (chain_valid[p]),
-      .stage_target    (chain_target[p]),
-      .stage_desc      (chain_desc[p]),
-      .stage_addr      (chain_addr[p]),
-      .stage_data      (chain_data[p]),
-      .partition_valid (fill_valid[p]),
-      .partition_free  (fill_free[p]),
-      .stage_free      (stage_free[p])
+      .stage_rst_n     (chain_rst_n[row]),
+      .stage_valid     (chain_valid[row]),
+      .stage_target    (chain_target[row]),
+      .stage_desc      (chain_desc[row]),
+      .stage_addr      (chain_addr[row]),
+      .stage_data      (chain_data[row]),
+      .partition_valid ({fill_valid[row + 5], fill_valid[row]}),
+      .partition_free  ({fill_free[row + 5], fill_free[row]}),
+      .stage_free      ({stage_free[row + 5], stage_free[row]})
     );
 
     source_stage #(
-      .INDEX (3'(p))
+      .PARTITIONS (2),
+      .INDEX      ({3'(row + 5), 3'(row)})
     ) u_source_stage (
       .clk             (clk),
       .rst_n           (rst_n),
@@ -473,20 +478,76 @@ module dispatcher (
       .upstream_valid  (row_chain_valid[SOURCE_FROM]),
       .upstream_target (row_chain_target[SOURCE_FROM]),
       .upstream_data   (row_chain_data[SOURCE_FROM]),
-      .stage_valid     (row_chain_valid[p]),
-      .stage_target    (row_chain_target[p]),
-      .stage_data      (row_chain_data[p]),
-      .partition_rst_n (chain_rst_n[p]),
-      .partition_valid (row_valid[p]),
-      .partition_ready (row_ready[p]),
-      .stage_ready     (stage_ready[p])
+      .stage_valid     (row_chain_valid[row]),
+      .stage_target    (row_chain_target[row]),
+      .stage_data      (row_chain_data[row]),
+      .partition_rst_n (chain_rst_n[row]),
+      .partition_valid ({row_valid[row + 5], row_valid[row]}),
+      .partition_ready ({row_ready[row + 5], row_ready[row]}),
+      .stage_ready     ({stage_ready[row + 5], stage_ready[row]})
     );
 
-    assign partition_rst_n[p] = chain_rst_n[p];
-    assign fill_desc[p] = chain_desc[p];
-    assign fill_addr[p] = chain_addr[p];
-    assign fill_data[p] = chain_data[p];
-    assign row_data[p] = row_chain_data[p];
+    for (genvar side = 0; side < 2; side++) begin : g_side
+      assign partition_rst_n[row + 5 * side] = chain_rst_n[row];
+      assign fill_desc[row + 5 * side] = chain_desc[row];
+      assign fill_addr[row + 5 * side] = chain_addr[row];
+      assign fill_data[row + 5 * side] = chain_data[row];
+      assign row_data[row + 5 * side] = row_chain_data[row];
+    end
+  end
+
+  for (genvar slot = 4; slot < 6; slot++) begin : g_north
+    localparam int FILL_FROM = int'(FILL_UPSTREAM[4 * slot +: 4]);
+    localparam int SOURCE_FROM = int'(SOURCE_UPSTREAM[4 * slot +: 4]);
+
+    fill_stage #(
+      .PARTITIONS (1),
+      .INDEX      ({3'd0, 3'(slot - 1)})
+    ) u_fill_stage (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .test_mode       (test_mode),
+      .upstream_rst_n  (chain_rst_n[FILL_FROM]),
+      .upstream_valid  (chain_valid[FILL_FROM]),
+      .upstream_target (chain_target[FILL_FROM]),
+      .upstream_desc   (chain_desc[FILL_FROM]),
+      .upstream_addr   (chain_addr[FILL_FROM]),
+      .upstream_data   (chain_data[FILL_FROM]),
+      .stage_rst_n     (chain_rst_n[slot]),
+      .stage_valid     (chain_valid[slot]),
+      .stage_target    (chain_target[slot]),
+      .stage_desc      (chain_desc[slot]),
+      .stage_addr      (chain_addr[slot]),
+      .stage_data      (chain_data[slot]),
+      .partition_valid (fill_valid[slot - 1]),
+      .partition_free  (fill_free[slot - 1]),
+      .stage_free      (stage_free[slot - 1])
+    );
+
+    source_stage #(
+      .PARTITIONS (1),
+      .INDEX      ({3'd0, 3'(slot - 1)})
+    ) u_source_stage (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .test_mode       (test_mode),
+      .upstream_valid  (row_chain_valid[SOURCE_FROM]),
+      .upstream_target (row_chain_target[SOURCE_FROM]),
+      .upstream_data   (row_chain_data[SOURCE_FROM]),
+      .stage_valid     (row_chain_valid[slot]),
+      .stage_target    (row_chain_target[slot]),
+      .stage_data      (row_chain_data[slot]),
+      .partition_rst_n (chain_rst_n[slot]),
+      .partition_valid (row_valid[slot - 1]),
+      .partition_ready (row_ready[slot - 1]),
+      .stage_ready     (stage_ready[slot - 1])
+    );
+
+    assign partition_rst_n[slot - 1] = chain_rst_n[slot];
+    assign fill_desc[slot - 1] = chain_desc[slot];
+    assign fill_addr[slot - 1] = chain_addr[slot];
+    assign fill_data[slot - 1] = chain_data[slot];
+    assign row_data[slot - 1] = row_chain_data[slot];
   end
 
 endmodule

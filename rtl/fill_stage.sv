@@ -1,28 +1,29 @@
-// Fill bus register at one partition of the spine
+// Fill bus register at one row of the spine, shared by the row's partitions
 module fill_stage #(
-  parameter logic [2:0] INDEX = 3'd0
+  parameter int         PARTITIONS = 2,
+  parameter logic [5:0] INDEX = 6'd0
 ) (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         test_mode,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_mode,
 
-  input  logic         upstream_rst_n,
-  input  logic         upstream_valid,
-  input  logic [2:0]   upstream_target,
-  input  logic         upstream_desc,
-  input  logic [7:0]   upstream_addr,
-  input  logic [255:0] upstream_data,
+  input  logic                  upstream_rst_n,
+  input  logic                  upstream_valid,
+  input  logic [2:0]            upstream_target,
+  input  logic                  upstream_desc,
+  input  logic [7:0]            upstream_addr,
+  input  logic [255:0]          upstream_data,
 
-  output logic         stage_rst_n,
-  output logic         stage_valid,
-  output logic [2:0]   stage_target,
-  output logic         stage_desc,
-  output logic [7:0]   stage_addr,
-  output logic [255:0] stage_data,
+  output logic                  stage_rst_n,
+  output logic                  stage_valid,
+  output logic [2:0]            stage_target,
+  output logic                  stage_desc,
+  output logic [7:0]            stage_addr,
+  output logic [255:0]          stage_data,
 
-  output logic         partition_valid,
-  input  logic         partition_free,
-  output logic         stage_free
+  output logic [PARTITIONS-1:0] partition_valid,
+  input  logic [PARTITIONS-1:0] partition_free,
+  output logic [PARTITIONS-1:0] stage_free
 );
 
   logic payload_clk;
@@ -55,14 +56,16 @@ module fill_stage #(
     stage_data <= upstream_data;
   end
 
-  assign partition_valid = stage_valid & (stage_target == INDEX);
+  for (genvar i = 0; i < PARTITIONS; i++) begin : g_partition
+    assign partition_valid[i] = stage_valid & (stage_target == INDEX[3 * i +: 3]);
+  end
 
-  // Free report, masked in reset
+  // Free reports, masked in reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_free <= 1'b0;
+      stage_free <= '0;
     end else begin
-      stage_free <= partition_free & stage_rst_n;
+      stage_free <= partition_free & {PARTITIONS{stage_rst_n}};
     end
   end
 

@@ -1,8 +1,9 @@
 // Result collector, which takes block n from partition n mod 8 so that the
 // link stays in raster order. A request for a block's two words travels out
-// along the north branch (partitions 3, 4) or the south branch (2, 1, 0, 5,
-// 6, 7), and the words come back on the same branch. The next request waits
-// until the output has room for both.
+// from slot 3 along both branches of the spine, north through slots 4, 5 and
+// south through rows 2, 1, 0. The row stage of the requested partition
+// returns the words on its own branch. The next request waits until the
+// output has room for both.
 module result_collector (
   input  logic              clk,
   input  logic              rst_n,
@@ -18,16 +19,16 @@ module result_collector (
   input  logic [7:0][95:0]  partition_res_data
 );
 
-  // Chain neighbours of partitions 7 down to 0. Requests come from the
-  // nearer stage, where 8 is the north root and 9 the south root. Words come
-  // from the farther stage, where 8 is the empty end of a branch.
-  localparam logic [31:0] NEARER = {4'd6, 4'd5, 4'd0, 4'd3, 4'd8, 4'd9, 4'd2, 4'd1};
-  localparam logic [31:0] FARTHER = {4'd8, 4'd7, 4'd6, 4'd8, 4'd4, 4'd1, 4'd0, 4'd5};
+  // Chains are indexed by slot. Slot 3 holds no partition, so index 3 is
+  // the request root and the empty end of both word chains. Neighbours are
+  // listed for slots 5 down to 0, requests from the nearer slot and words
+  // from the farther one.
+  localparam logic [23:0] NEARER = {4'd4, 4'd3, 4'd3, 4'd3, 4'd2, 4'd1};
+  localparam logic [23:0] FARTHER = {4'd3, 4'd5, 4'd3, 4'd1, 4'd0, 4'd3};
 
   logic [2:0]         due_partition;
   logic [1:0]         words_expected;
   logic               request;
-  logic               north;
   logic               output_valid;
   logic               spare_valid;
   logic [95:0]        spare_data;
@@ -36,24 +37,21 @@ module result_collector (
   logic [95:0]        arrive_data;
   logic               spare_clk;
 
-  logic [9:0]         request_valid;
-  logic [9:0][2:0]    request_target;
-  logic [8:0]         word_valid;
-  logic [8:0][95:0]   word_data;
+  logic [5:0]         request_valid;
+  logic [5:0][2:0]    request_target;
+  logic [5:0]         word_valid;
+  logic [5:0][95:0]   word_data;
 
   // Requests
   assign request = (words_expected == 2'd0) & ~output_valid & ~spare_valid;
-  assign north = (due_partition == 3'd3) | (due_partition == 3'd4);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       due_partition <= 3'd0;
       words_expected <= 2'd0;
-      request_valid[8] <= 1'b0;
-      request_valid[9] <= 1'b0;
+      request_valid[3] <= 1'b0;
     end else begin
-      request_valid[8] <= request & north;
-      request_valid[9] <= request & ~north;
+      request_valid[3] <= request;
       if (request) begin
         words_expected <= 2'd2;
       end else if (arrive_valid) begin
@@ -66,40 +64,65 @@ module result_collector (
   end
 
   always_ff @(posedge clk) begin
-    request_target[8] <= due_partition;
-    request_target[9] <= due_partition;
+    request_target[3] <= due_partition;
   end
 
-  assign word_valid[8] = 1'b0;
-  assign word_data[8] = '0;
+  assign word_valid[3] = 1'b0;
+  assign word_data[3] = '0;
 
-  // Chain stages
-  for (genvar p = 0; p < 8; p++) begin : g_stage
-    localparam int NEAR = int'(NEARER[4 * p +: 4]);
-    localparam int FAR = int'(FARTHER[4 * p +: 4]);
+  // Row stages. Rows 0 to 2 each serve a west partition and the mirrored
+  // east partition beside it, slots 4 and 5 one partition each.
+  for (genvar row = 0; row < 3; row++) begin : g_row
+    localparam int NEAR = int'(NEARER[4 * row +: 4]);
+    localparam int FAR = int'(FARTHER[4 * row +: 4]);
 
     result_stage #(
-      .INDEX (3'(p))
+      .PARTITIONS (2),
+      .INDEX      ({3'(row + 5), 3'(row)})
     ) u_result_stage (
       .clk                 (clk),
       .rst_n               (rst_n),
       .request_in_valid    (request_valid[NEAR]),
       .request_in_target   (request_target[NEAR]),
-      .request_valid       (request_valid[p]),
-      .request_target      (request_target[p]),
+      .request_valid       (request_valid[row]),
+      .request_target      (request_target[row]),
       .word_in_valid       (word_valid[FAR]),
       .word_in_data        (word_data[FAR]),
-      .word_valid          (word_valid[p]),
-      .word_data           (word_data[p]),
-      .partition_res_valid (partition_res_valid[p]),
-      .partition_res_ready (partition_res_ready[p]),
-      .partition_res_data  (partition_res_data[p])
+      .word_valid          (word_valid[row]),
+      .word_data           (word_data[row]),
+      .partition_res_valid ({partition_res_valid[row + 5], partition_res_valid[row]}),
+      .partition_res_ready ({partition_res_ready[row + 5], partition_res_ready[row]}),
+      .partition_res_data  ({partition_res_data[row + 5], partition_res_data[row]})
     );
   end
 
-  // Branch heads, partitions 3 and 2
-  assign arrive_valid = word_valid[3] | word_valid[2];
-  assign arrive_data = word_data[3] | word_data[2];
+  for (genvar slot = 4; slot < 6; slot++) begin : g_north
+    localparam int NEAR = int'(NEARER[4 * slot +: 4]);
+    localparam int FAR = int'(FARTHER[4 * slot +: 4]);
+
+    result_stage #(
+      .PARTITIONS (1),
+      .INDEX      ({3'd0, 3'(slot - 1)})
+    ) u_result_stage (
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .request_in_valid    (request_valid[NEAR]),
+      .request_in_target   (request_target[NEAR]),
+      .request_valid       (request_valid[slot]),
+      .request_target      (request_target[slot]),
+      .word_in_valid       (word_valid[FAR]),
+      .word_in_data        (word_data[FAR]),
+      .word_valid          (word_valid[slot]),
+      .word_data           (word_data[slot]),
+      .partition_res_valid (partition_res_valid[slot - 1]),
+      .partition_res_ready (partition_res_ready[slot - 1]),
+      .partition_res_data  (partition_res_data[slot - 1])
+    );
+  end
+
+  // Branch heads, slots 4 and 2
+  assign arrive_valid = word_valid[4] | word_valid[2];
+  assign arrive_data = word_data[4] | word_data[2];
 
   // Output with one spare word
   assign res_valid = output_valid & gate_n;

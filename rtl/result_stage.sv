@@ -1,27 +1,29 @@
-// Result chain register at one partition of the spine
+// Result chain register at one row of the spine, shared by the row's partitions
 module result_stage #(
-  parameter logic [2:0] INDEX = 3'd0
+  parameter int         PARTITIONS = 2,
+  parameter logic [5:0] INDEX = 6'd0
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
+  input  logic                            clk,
+  input  logic                            rst_n,
 
-  input  logic        request_in_valid,
-  input  logic [2:0]  request_in_target,
-  output logic        request_valid,
-  output logic [2:0]  request_target,
+  input  logic                            request_in_valid,
+  input  logic [2:0]                      request_in_target,
+  output logic                            request_valid,
+  output logic [2:0]                      request_target,
 
-  input  logic        word_in_valid,
-  input  logic [95:0] word_in_data,
-  output logic        word_valid,
-  output logic [95:0] word_data,
+  input  logic                            word_in_valid,
+  input  logic [95:0]                     word_in_data,
+  output logic                            word_valid,
+  output logic [95:0]                     word_data,
 
-  input  logic        partition_res_valid,
-  output logic        partition_res_ready,
-  input  logic [95:0] partition_res_data
+  input  logic [PARTITIONS-1:0]           partition_res_valid,
+  output logic [PARTITIONS-1:0]           partition_res_ready,
+  input  logic [PARTITIONS-1:0][95:0]     partition_res_data
 );
 
-  logic [1:0] words_wanted;
-  logic       capture;
+  logic [PARTITIONS-1:0][1:0] words_wanted;
+  logic [PARTITIONS-1:0]      capture;
+  logic [95:0]                merged_data;
 
   // Request
   always_ff @(posedge clk) begin
@@ -37,16 +39,20 @@ module result_stage #(
   end
 
   // Two words of a block
-  assign partition_res_ready = |words_wanted;
-  assign capture = partition_res_valid & partition_res_ready;
+  for (genvar i = 0; i < PARTITIONS; i++) begin : g_partition
+    assign partition_res_ready[i] = |words_wanted[i];
+    assign capture[i] = partition_res_valid[i] & partition_res_ready[i];
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      words_wanted <= 2'd0;
-    end else if (request_in_valid && request_in_target == INDEX) begin
-      words_wanted <= 2'd2;
-    end else if (capture) begin
-      words_wanted <= words_wanted - 2'd1;
+    for (int i = 0; i < PARTITIONS; i++) begin
+      if (!rst_n) begin
+        words_wanted[i] <= 2'd0;
+      end else if (request_in_valid && request_in_target == INDEX[3 * i +: 3]) begin
+        words_wanted[i] <= 2'd2;
+      end else if (capture[i]) begin
+        words_wanted[i] <= words_wanted[i] - 2'd1;
+      end
     end
   end
 
@@ -54,16 +60,24 @@ module result_stage #(
     if (!rst_n) begin
       word_valid <= 1'b0;
     end else begin
-      word_valid <= capture | word_in_valid;
+      word_valid <= (|capture) | word_in_valid;
     end
   end
 
   // The data register holds zeros whenever it holds no word, so words merge
-  // by OR. It has no reset because it loads every cycle from a chain that
-  // ends in zeros, and so is flushed within 6 cycles, long before a
-  // partition can return a word after a reset.
+  // by OR. Only one block is requested at a time, so at most one partition
+  // of the row captures in a cycle. The register has no reset because it
+  // loads every cycle from a chain that ends in zeros, and so is flushed
+  // within 3 cycles, long before a partition can return a word after a reset.
+  always_comb begin
+    merged_data = word_in_data;
+    for (int i = 0; i < PARTITIONS; i++) begin
+      merged_data = merged_data | (partition_res_data[i] & {96{capture[i]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
-    word_data <= (partition_res_data & {96{capture}}) | word_in_data;
+    word_data <= merged_data;
   end
 
 endmodule

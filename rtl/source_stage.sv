@@ -1,23 +1,24 @@
-// Source row register at one partition of the spine
+// Source row register at one row of the spine, shared by the row's partitions
 module source_stage #(
-  parameter logic [2:0] INDEX = 3'd0
+  parameter int         PARTITIONS = 2,
+  parameter logic [5:0] INDEX = 6'd0
 ) (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         test_mode,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_mode,
 
-  input  logic         upstream_valid,
-  input  logic [2:0]   upstream_target,
-  input  logic [127:0] upstream_data,
+  input  logic                  upstream_valid,
+  input  logic [2:0]            upstream_target,
+  input  logic [127:0]          upstream_data,
 
-  output logic         stage_valid,
-  output logic [2:0]   stage_target,
-  output logic [127:0] stage_data,
+  output logic                  stage_valid,
+  output logic [2:0]            stage_target,
+  output logic [127:0]          stage_data,
 
-  input  logic         partition_rst_n,
-  output logic         partition_valid,
-  input  logic         partition_ready,
-  output logic         stage_ready
+  input  logic                  partition_rst_n,
+  output logic [PARTITIONS-1:0] partition_valid,
+  input  logic [PARTITIONS-1:0] partition_ready,
+  output logic [PARTITIONS-1:0] stage_ready
 );
 
   logic payload_clk;
@@ -43,14 +44,16 @@ module source_stage #(
     stage_data <= upstream_data;
   end
 
-  assign partition_valid = stage_valid & (stage_target == INDEX);
+  for (genvar i = 0; i < PARTITIONS; i++) begin : g_partition
+    assign partition_valid[i] = stage_valid & (stage_target == INDEX[3 * i +: 3]);
+  end
 
-  // Ready report, masked in reset
+  // Ready reports, masked in reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_ready <= 1'b0;
+      stage_ready <= '0;
     end else begin
-      stage_ready <= partition_ready & partition_rst_n;
+      stage_ready <= partition_ready & {PARTITIONS{partition_rst_n}};
     end
   end
 
