@@ -31,10 +31,11 @@ level and its ``+test`` name, with partition for the testbench
        wires on about 1,700 tracks.
      - ``runs/armyworm_me_groute.rst``, with the congestion map and a track count
        for each spine section. The first global route did not confirm the
-       fix: 885 wires cross just south of the corner and the route overflows,
-       because the fill and result chains run down the west column and back
-       up the east one and so cross every row gap twice. One spine stage per
-       row, feeding both partitions of the row, is the fix still to be made.
+       fix: 885 wires crossed just south of the corner and the route
+       overflowed, because the fill and result chains ran down the west
+       column and back up the east one. With one spine stage per row the
+       section carries 709 wires and the overflow fell from 115,042 to
+       37,567. It is not yet zero, so this finding stays open.
    * - R2
      - Search points could fall outside the fetched window. With a 40-sample
        pan the zero vector lies at window x 72 (or -8), and its span reads

@@ -80,3 +80,12 @@ so their figures are estimates.
      -
      - not run
      - worst drop 0.49% (spread view), 3.31% (abstract as written)
+   * - ``armyworm_me_groute``
+     - top
+     - global route, one spine stage per row
+     - -36.6 ps (placed)
+     - -342 ps (placed)
+     - +11.5 ps
+     - 37,567
+     - not run
+     - as placed

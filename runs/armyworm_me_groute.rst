@@ -126,3 +126,52 @@ yet: on the first abstract, one AND3 output in the fill stage of partition 5 car
      - -5,675 ps (detours)
 
 Not run: detailed routing, DRC, antenna and timing repair after the global route.
+
+One spine stage per row
+-----------------------
+
+The fill bus and the result chain ran from slot 3 down the west column's
+partitions and back up the east column's, so south of the inner corner every
+bus crossed each row gap twice. The RTL now has one stage in each row,
+shared by the row's west and east partitions (rows 0 to 2 hold partitions 0
+and 5, 1 and 6, 2 and 7), and the run was repeated from synthesis with the
+partition's abstract at CANDIDATES 6::
+
+    Nets with overflow: 8317.
+    Total wire overflow:   37567
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chains down and up
+     - One stage a row
+   * - Total wire overflow
+     - 115,042
+     - 37,567
+   * - Wires across the cut just north of partition 2
+     - 885
+     - 709 (45% of 1,577 tracks)
+   * - Wires across the corner section
+     - 
+     - 780 (17% of 4,497)
+   * - Spine M3 use at partition 1's south edge
+     - 126%
+     - 78%
+   * - Placed setup WNS at SS, ideal clocks
+     - -28 ps and -338 ps with two earlier partition models (armyworm_me_place.rst)
+     - -36.6 ps, TNS -342 ps
+   * - Placed hold WNS
+     - 
+     - +11.5 ps
+
+The sections still carry about 100 more wires than the plan's 640, and the
+route still overflows in the spine and in the 4 um gaps that lead to the
+east partitions (the red bars in the map). The M7 bands over the port edges
+carry few wires, so the next step is to move part of each bus onto them by
+pin assignment and routing layer ranges. The worst setup paths are the
+source port's handshake in the dispatcher, ``src_valid`` to ``port_ready``,
+as before.
+
+.. image:: armyworm_me_congestion.png
+   :width: 300

@@ -19,16 +19,17 @@ cells coloured by unit (runs/search_partition_place.rst).*
 The design is **not signed off**. Both levels are synthesized at full size
 (8 partitions, 72 SRAMs) and placed. Clock trees, routing, GDS and the full
 `signoff run` have not been made yet, so no figure below is a sign-off
-figure. The figures come from the runs at commit `5cea1a0` (RTL, model,
-benches and partition flow) and from the top runs recorded in `runs/`.
+figure. The partition figures come from the runs at commit `5cea1a0`, the top's
+placement and global route from commit `3eef6e4` (one spine stage per row);
+the records in `runs/` name their runs.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition placed: +1.1 ps (ideal clocks); top placed: -28 ps on the first abstract, not yet timed on a routed partition | runs/search_partition_place.rst, runs/armyworm_me_place.rst |
+| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition placed: +1.1 ps; top placed: -36.6 ps (both with ideal clocks, before any clock tree) | runs/search_partition_place.rst, runs/armyworm_me_groute.rst |
 | Uncertainty | 25 ps setup, 8 ps hold | in the SDCs of both modes | constraints/ |
 | Port budgets | fetch 380, source 300, results 335, AXI4-Lite 840 ps | in the SDC through `at_mean_arrival`; not met yet at the top's `src_valid` | runs/armyworm_me_place.rst |
 | Partition utilization | 53% | 50.2% placed | `make check-floorplan` |
-| Top channels | at most 12 um | 12 um spine and margins, 4 um gaps by construction | runs/armyworm_me_floorplan.rst |
+| Top channels | at most 12 um | 12 um spine and margins, 4 um gaps by construction; the first global route still overflows (37,567) | runs/armyworm_me_floorplan.rst, runs/armyworm_me_groute.rst |
 | SLVT share | at most 28% a level | partition 20.2% placed, top 25.2% synthesized | runs/ |
 | Clock skew through the hierarchy | 100 ps | not measured (no clock tree yet) | |
 | Static IR at the virus power | partition 0.4%, top 2.0% | top early run 0.56% with the partition current spread along its straps, 3.37% with the abstract as written; partition not run | runs/armyworm_me_ir_early.rst |
