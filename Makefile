@@ -68,6 +68,12 @@ partition-scan: partition-pdn
 partition-place: partition-scan
 	$(call stage,place,$(PARTITION)/scan.stamp flow/search_partition/place.tcl $(COMMON) $(PARTITION_SDC) $(PARTITION_SCAN_SDC))
 
+# Clock tree, run by hand for now. The abstract takes its database once it
+# exists, but doesn't wait for it.
+.PHONY: partition-cts
+partition-cts: partition-place
+	$(call stage,cts,$(PARTITION)/place.stamp flow/search_partition/cts.tcl $(COMMON) $(PARTITION_SDC) $(PARTITION_SCAN_SDC))
+
 # Abstract for the top, from the latest partition database: LEF and one
 # Liberty model per corner, each corner in a session of its own.
 PARTITION_STAGES := place cts route final

@@ -64,12 +64,16 @@ input budget counts from the mean register arrival, while the gates are
 clocked about 155 ps earlier. Setup repair rebuffered that net. Sign-off holds
 ``test_mode`` by case analysis, so these gating checks exist only in the flow.
 Hold missed by 64 ps at SS and 65 ps at FF before repair, the worst at the
-SRAM inputs, and 1,265 endpoints were short.
+SRAM inputs, and 1,264 endpoints were short.
 
 A session that loads SS alone picks another reference register for the port
 budgets than the two-corner session does. With the first repair to 0 ps, SS
 alone read -3.6 ps on the same ``test_mode`` gating checks, so setup is now
-repaired with 10 ps of margin.
+repaired with 10 ps of margin. The repaired tree has 744 tree buffers, 40
+setup buffers and 4,157 hold buffers (2.7% of area). The table gives the
+figures of the two-corner session. Read again with one corner loaded, as
+sign-off does, setup at SS is +9.4 ps, and hold is +17.9 ps at SS, +13.2 ps at
+TT and +7.1 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +85,7 @@ repaired with 10 ps of margin.
    * - Setup WNS at SS
      - +1.1 ps
      - -104.4 ps
-     - SETUP
+     - +10.4 ps
    * - Setup TNS at SS
      - 0
      - -3,468 ps
@@ -89,28 +93,28 @@ repaired with 10 ps of margin.
    * - Hold WNS at SS
      -
      - -63.9 ps
-     - HOLDSS
+     - +12.7 ps
    * - Hold WNS at FF
      -
      - -64.7 ps
-     - HOLDFF
+     - +7.2 ps
    * - Cells (taps aside)
      - 24,773
      -
-     - CELLS
+     - 29,716
    * - Utilization
      - 50.2%
      -
-     - UTIL
+     - 52.3%
 
 Abstract
 --------
 
 ``make partition-abstract`` now takes ``cts.odb`` and times it with
 propagated clocks. The models therefore carry the partition's own insertion
-delay, so input setup falls and clock-to-output rises by about the mean
-register arrival. The top's tree has to allow for that latency at the
-partition's clock pin. Clock-to-output is read from the tables at the 4 fF
+delay. Setup at ``src_valid`` falls by 94 ps, its hold requirement rises by
+194 ps, and clock-to-output rises by about 215 ps. The top's tree has to allow
+for that latency at the partition's clock pin. Clock-to-output is read from the tables at the 4 fF
 load of the constraints.
 
 .. list-table::
@@ -121,27 +125,28 @@ load of the constraints.
      - From the tree
    * - ``src_valid`` setup
      - 245.0
-     - SRCSETUP
+     - 150.8
    * - ``src_valid`` hold
      - -116.8
-     - SRCHOLD
+     - 77.0
    * - Clock-to-output, ``src_ready``
      - 329.3
-     - C2QREADY
+     - 544.8
    * - Clock-to-output, ``res_valid``
      - 194.3
-     - C2QVALID
+     - 409.9
    * - Clock-to-output, fastest port
      - 116.5
-     - C2QMIN
+     - 316.1
 
 Not run or open
 ---------------
 
 Nothing here was routed or extracted, and sign-off was not run on the tree.
 The FF Liberty files of the kit come from a later release than the SS ones
-and lack some XOR, XNOR and half-adder arcs, which OpenSTA reports
-(STA-1111) whenever both corners are loaded. Hold at TT was read only once,
-on the first repaired tree (+13 ps). The floorplan and scan shift checks
-were not run again on ``cts.odb``. Whether the register spread at the ports
-stays within the sign-off limit has to be judged once routed.
+and describe the arcs of some XOR, XNOR and half-adder cells differently.
+OpenSTA reports them (STA-1111) whenever both corners are loaded, and the
+two-corner repair may time those arcs wrongly at FF. The floorplan and scan shift checks were not run again on
+``cts.odb``. Whether the registers on port paths stay within the sign-off
+limit on their spread around the mean arrival has to be judged once routed,
+as the spread is now 66 ps at SS.
