@@ -35,6 +35,15 @@ so their figures are estimates.
      -
      - not run
      - 24,773 cells placed, 50.2% of a 199.0 x 111.0 um core
+   * - ``search_partition_cts``
+     - partition
+     - clock tree, setup and hold repair
+     - +10.4 ps
+     - 0
+     - +12.7 ps SS, +7.2 ps FF
+     -
+     - not run
+     - 29,716 cells, 52.3% utilization
    * - ``armyworm_me_floorplan``
      - top
      - floorplan and grid

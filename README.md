@@ -17,37 +17,40 @@ cells coloured by unit (runs/search_partition_place.rst).*
 ## Status
 
 The design is **not signed off**. Both levels are synthesized at full size
-(8 partitions, 72 SRAMs) and placed. Clock trees, routing, GDS and the full
-`signoff run` have not been made yet, so no figure below is a sign-off
-figure. The partition figures come from the runs at commit `5cea1a0`, the top's
-placement and global route from commit `3eef6e4` (one spine stage per row);
-the records in `runs/` name their runs.
+(8 partitions, 72 SRAMs) and placed, and the partition has its clock tree.
+Routing, GDS and the full `signoff run` have not been made yet, so no figure
+below is a sign-off figure. The partition's placement figures come from
+commit `5cea1a0`, its clock tree from commit `8583fbf`, and the top's placement
+and global route from commit `3eef6e4`. The records in `runs/` name their
+runs.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition placed: +1.1 ps; top placed: -36.6 ps (both with ideal clocks, before any clock tree) | runs/search_partition_place.rst, runs/armyworm_me_groute.rst |
+| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition after its clock tree: +10.4 ps (placement parasitics); top placed: -36.6 ps with ideal clocks | runs/search_partition_cts.rst, runs/armyworm_me_groute.rst |
+| Hold at SS and FF | 0 ps | partition after its clock tree: +12.7 ps at SS, +7.2 ps at FF; top not built | runs/search_partition_cts.rst |
 | Uncertainty | 25 ps setup, 8 ps hold | in the SDCs of both modes | constraints/ |
 | Port budgets | fetch 380, source 300, results 335, AXI4-Lite 840 ps | in the SDC through `at_mean_arrival`; not met yet at the top's `src_valid` | runs/armyworm_me_place.rst |
-| Partition utilization | 53% | 50.2% placed | `make check-floorplan` |
+| Partition utilization | 53% | 50.2% placed, 52.3% after the clock tree and hold repair | `make check-floorplan`, runs/search_partition_cts.rst |
 | Top channels | at most 12 um | 12 um spine and margins, 4 um gaps by construction; the first global route still overflows (37,567) | runs/armyworm_me_floorplan.rst, runs/armyworm_me_groute.rst |
 | SLVT share | at most 28% a level | partition 20.2% placed, top 25.2% synthesized | runs/ |
-| Clock skew through the hierarchy | 100 ps | not measured (no clock tree yet) | |
-| Static IR at the virus power | partition 0.4%, top 2.0% | top early run 0.56% with the partition current spread along its straps, 3.37% with the abstract as written; partition not run | runs/armyworm_me_ir_early.rst |
+| Clock skew through the hierarchy | 100 ps | partition registers 244 to 310 ps at SS (66 ps), SRAMs 18 to 20 ps after their mean; the top has no tree yet | runs/search_partition_cts.rst |
+| Static IR at the virus power | partition 0.4%, top 2.0% | top early run 0.49% with the partition current spread along its straps, 3.31% with the abstract as written; partition not run | runs/armyworm_me_ir_early.rst |
 | Search of one block, two references | 4,800 cycles | 4,335 cycles (`FIGURE search_cycles`) | partition bench, `test=virus` |
 | Block rate | one per 600 cycles | 389 cycles a block (`FIGURE cycles_per_block`) | top bench, `test=virus` |
 | Partition size | about 25,000 cells | 24,457 synthesized at CANDIDATES 6 (29,070 at 8) | runs/search_partition_place.rst |
 
-What is closed: the specification (`doc/`), the reference model, the full RTL,
-both self-checking benches (6 runs at the partition, 11 at the top, all
-passing, with line and branch coverage and mutants passing at both levels), constraints by mode, synthesis,
-floorplan, power grid, scan stitching and placement of the partition, the
-top's L floorplan, grid, placement, global route and early IR run, and the
-project's own floorplan, scan-shift and four-state reset checks.
+What is closed: the specification (`doc/`), the reference model, the full
+RTL, both self-checking benches (6 runs at the partition, 11 at the top, all
+passing, with line and branch coverage and mutants passing at both levels),
+constraints by mode, synthesis, floorplan, power grid, scan stitching,
+placement and clock tree of the partition, the top's L floorplan, grid,
+placement, global route and early IR run, and the project's own floorplan,
+scan-shift and four-state reset checks.
 
-What is open: the partition's clock tree, routing, hold repair and GDS, the
-top's clock tree and routing with the partition's final views, the full
-sign-off at both levels, flat timing and skew through the hierarchy, the
-partition's IR run, and the hand-off views. The open items
+What is open: the partition's routing and GDS, the top's clock tree, scan
+stitching of its own chains and routing, the spine's remaining global-route
+overflow, the full sign-off at both levels, flat timing and skew through the
+hierarchy, the partition's IR run, and the hand-off views. The open items
 stand in `signoff/pending`.
 
 ## Building and testing
@@ -66,7 +69,8 @@ placed partition and the synthesized top.
 | Target | What it builds |
 |---|---|
 | `make partition-place` | partition synthesis, floorplan, grid, scan, placement |
-| `make partition-abstract` | the partition's LEF and Liberty at SS, TT and FF |
+| `make partition-cts` | the partition's clock tree with setup and hold repair |
+| `make partition-abstract` | the partition's LEF and Liberty at SS, TT and FF, from its latest database |
 | `make top-place`, `make top-groute`, `make top-ir-early` | the top's floorplan, grid, placement, global route and early IR run |
 | `make check-floorplan`, `make check-scan-shift`, `make check-reset-x` | the project's own checks |
 
