@@ -544,13 +544,16 @@ alone, independently of the RTL. The runs are chosen by ``+test=NAME``:
    * - Run
      - Checks
    * - ``normal``
-     - Ordinary traffic over several blocks against the model
+     - Ordinary traffic over several blocks against the model, a block whose
+       best only the raster pass finds, and a block with a copy of the
+       source just beside the expansion's groups
    * - ``backpressure``
      - ``res_ready`` stalls and gaps in source and fill
    * - ``edges``
      - Clipped windows on every frame edge and corner, a predictor far
-       outside the frame, a large pan with the zero vector outside, groups
-       clamped at x0 = 65 - C
+       outside the frame, predictors so far off that a vector difference
+       reaches 128, a large pan with the zero vector outside, groups
+       clamped at x0 = 65 - C, and a block whose costs all exceed 65,535
    * - ``reset``
      - ``rst_n`` in mid-block and mid-traffic, the following blocks, and a
        transfer in the first cycle after the reset ends
@@ -572,7 +575,10 @@ alone, independently of the RTL. The runs are chosen by ``+test=NAME``:
    * - ``backpressure``
      - ``res_ready``, source and ``m_axi_arready`` stalls
    * - ``edges``
-     - Frame edges and corners, a large pan, a predictor far outside
+     - Frame edges and corners, a large pan, a predictor far outside, and
+       small frames whose window is the whole plane, for the refinement
+       rounds, the expansion's first point, the raster's last column and a
+       zero vector just right of the range
    * - ``core_reset``
      - ``rst_n`` alone in mid-block, realignment at the next ``src_sof``, a
        pending set that survives, a beat in the first cycle after the reset
