@@ -30,7 +30,7 @@ TOP_OPENROAD = TOP_BUILD=$(TOP_BUILD) TOP_SYNTH=$(TOP_SYNTH) TOP_DONT_USE="$(TOP
 	TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) TOP_PARTITION_LIB=$(TOP_PARTITION_LIB) \
 	openroad -no_init -threads $(TOP_THREADS) -exit
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-groute top-ir-early
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-groute top-ir-early
 
 # Each stage is redone when the content of its inputs or settings changes,
 # as for the partition (scripts/flow_redo.py)
@@ -63,13 +63,20 @@ top-pdn: top-floorplan
 	  $(TOP_REDO) write $(TOP_BUILD)/pdn.stamp $(TOP_SETTINGS) \
 	    $(TOP_BUILD)/floorplan.stamp flow/armyworm_me/pdn.tcl scripts/top_bumps.tcl; }
 
-top-place: top-pdn
+# Scan flops and the top's own chains, stitched from a quick placement
+top-scan: top-pdn
+	@$(TOP_REDO) check $(TOP_BUILD)/scan.stamp --output $(TOP_BUILD)/scan.odb --output $(TOP_BUILD)/scan_chains.txt \
+	  $(TOP_SETTINGS) $(TOP_BUILD)/pdn.stamp flow/armyworm_me/scan.tcl || { \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/scan.log flow/armyworm_me/scan.tcl && \
+	  $(TOP_REDO) write $(TOP_BUILD)/scan.stamp $(TOP_SETTINGS) $(TOP_BUILD)/pdn.stamp flow/armyworm_me/scan.tcl; }
+
+top-place: top-scan
 	@$(TOP_REDO) check $(TOP_BUILD)/place.stamp --output $(TOP_BUILD)/placed.odb $(TOP_SETTINGS) \
-	  $(TOP_BUILD)/pdn.stamp flow/armyworm_me/place.tcl || { \
+	  $(TOP_BUILD)/scan.stamp flow/armyworm_me/place.tcl || { \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/place.log flow/armyworm_me/place.tcl && \
 	  openroad -python -exit scripts/top_picture.py placement $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.png && \
 	  $(TOP_REDO) write $(TOP_BUILD)/place.stamp $(TOP_SETTINGS) \
-	    $(TOP_BUILD)/pdn.stamp flow/armyworm_me/place.tcl; }
+	    $(TOP_BUILD)/scan.stamp flow/armyworm_me/place.tcl; }
 
 top-groute: top-place
 	@$(TOP_REDO) check $(TOP_BUILD)/groute.stamp --output $(TOP_BUILD)/groute.odb $(TOP_SETTINGS) \

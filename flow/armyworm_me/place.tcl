@@ -1,6 +1,6 @@
 # Armyworm-ME top placement of its own cells
 
-set top_input pdn.odb
+set top_input scan.odb
 source flow/armyworm_me/load.tcl
 
 # Port buffers, then global placement
