@@ -98,3 +98,21 @@ so their figures are estimates.
      - 37,567
      - not run
      - as placed
+   * - ``armyworm_me_scan``
+     - top
+     - scan stitching of the top's chains, placement
+     - -76.4 ps
+     - -1,059 ps
+     - +33.7 ps
+     -
+     - not run
+     - 5,545 clk and 595 axil_clk scan flops
+   * - ``armyworm_me_srcport``
+     - top
+     - placement with the source port's registers at the pins (not kept)
+     - -472 ps
+     - -1,217 ps
+     - +37.0 ps
+     -
+     - not run
+     - as placed

@@ -20,13 +20,13 @@ The design is **not signed off**. Both levels are synthesized at full size
 (8 partitions, 72 SRAMs) and placed, and the partition has its clock tree.
 Routing, GDS and the full `signoff run` have not been made yet, so no figure
 below is a sign-off figure. The partition's placement figures come from
-commit `5cea1a0`, its clock tree from commit `8583fbf`, and the top's placement
-and global route from commit `3eef6e4`. The records in `runs/` name their
+commit `5cea1a0`, its clock tree from commit `8583fbf`, the top's global route from commit `3eef6e4`,
+and the top's placement with its scan chains from commit `c04bf02`. The records in `runs/` name their
 runs.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition after its clock tree: +10.4 ps (placement parasitics); top placed: -36.6 ps with ideal clocks | runs/search_partition_cts.rst, runs/armyworm_me_groute.rst |
+| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition after its clock tree: +10.4 ps (placement parasitics); top placed with its scan flops: -76.4 ps with ideal clocks, on the source port's handshake | runs/search_partition_cts.rst, runs/armyworm_me_scan.rst |
 | Hold at SS and FF | 0 ps | partition after its clock tree: +12.7 ps at SS, +7.2 ps at FF; top not built | runs/search_partition_cts.rst |
 | Uncertainty | 25 ps setup, 8 ps hold | in the SDCs of both modes | constraints/ |
 | Port budgets | fetch 380, source 300, results 335, AXI4-Lite 840 ps | in the SDC through `at_mean_arrival`; not met yet at the top's `src_valid` | runs/armyworm_me_place.rst |
@@ -44,11 +44,12 @@ RTL, both self-checking benches (6 runs at the partition, 11 at the top, all
 passing, with line and branch coverage and mutants passing at both levels),
 constraints by mode, synthesis, floorplan, power grid, scan stitching,
 placement and clock tree of the partition, the top's L floorplan, grid,
-placement, global route and early IR run, and the project's own floorplan,
+scan stitching, placement, global route and early IR run, and the project's own floorplan,
 scan-shift and four-state reset checks.
 
-What is open: the partition's routing and GDS, the top's clock tree, scan
-stitching of its own chains and routing, the spine's remaining global-route
+What is open: the partition's routing and GDS, the top's setup at placement
+(-76.4 ps, which needs the source port's handshake registered at its pins in
+the RTL), the top's clock tree and routing, the spine's remaining global-route
 overflow, the full sign-off at both levels, flat timing and skew through the
 hierarchy, the partition's IR run, and the hand-off views. The open items
 stand in `signoff/pending`.
