@@ -3,6 +3,7 @@
   "files": [
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_64x256.sv",
     "rtl/fill_port.sv",
@@ -25,12 +26,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8417, "target_ns": 0.8417},
-    {"port": "axil_clk", "period_ns": 1.6834, "target_ns": 1.6834}
+    {
+      "port": "clk",
+      "period_ns": 0.8417,
+      "target_ns": 0.8417
+    },
+    {
+      "port": "axil_clk",
+      "period_ns": 1.6834,
+      "target_ns": 1.6834
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axil_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "armyworm_me_tb",
@@ -45,7 +62,9 @@
       "tb/armyworm_me_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=normal",
       "+test=backpressure",
@@ -62,12 +81,25 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/frame.py",
-  "macros": ["fakeram_256x64", "fakeram7_64x256", "search_partition"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "search_partition"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/armyworm_me/config.mk",
-    "sdc": ["constraints/armyworm_me.func.sdc", "constraints/armyworm_me.scan.sdc"]
+    "sdc": [
+      "constraints/armyworm_me.func.sdc",
+      "constraints/armyworm_me.scan.sdc"
+    ]
   },
-  "goal": {"figure": "bench_cycles_per_block", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_cycles_per_block",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -236,8 +236,8 @@ The core keeps bits 9:2 of each sample for the search.
        frame's last block. Both sides then change to the new set at once.
    * - ``src_sof`` arrives before the current frame is complete (short
        frame)
-     - The beat is accepted into a hold register, and ``src_ready`` falls
-       after at most one more beat. The rest of the current frame is filled
+     - The beat is accepted into the source queue, and ``src_ready`` falls
+       after at most three more beats. The rest of the current frame is filled
        with zero samples (a half row too, when the frame broke off after an
        odd beat), so that every block of it is searched and returned, and
        ``STATUS.SOURCE_ERROR`` is set. The new frame then starts with the

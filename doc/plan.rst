@@ -43,10 +43,12 @@ Units
        packs the returned bytes into 64-bit window words.
    * - ``dispatcher``
      - Assigns block n to partition n mod 8. The window side, in slot 3,
-       sends each partition a descriptor and 240 fill beats. The source side,
-       at the south end of the spine, packs two source beats into one row of
-       16 8-bit samples and sends the rows up the spine with a valid for each
-       partition. It also decides when a frame starts.
+       sends each partition a descriptor and 240 fill beats. The source side
+       registers the source pins at the south edge and keeps a queue of four
+       beats behind them, which grants ``src_ready`` by credit because the
+       pins are a cycle away. It packs two beats into one row of 16 8-bit
+       samples, sends the rows up the spine with a valid for each partition,
+       and decides when a frame starts.
    * - ``result_collector``
      - Takes the two result words of each block from partition n mod 8 over
        one result chain that passes every partition, so the link stays in

@@ -70,7 +70,10 @@ module dispatcher (
   localparam logic [23:0] FILL_UPSTREAM = {4'd4, 4'd3, 4'd3, 4'd3, 4'd2, 4'd1};
   localparam logic [23:0] SOURCE_UPSTREAM = {4'd4, 4'd2, 4'd3, 4'd1, 4'd0, 4'd3};
 
+  logic                  window_rst_n;
+  logic                  source_rst_n;
   logic                  set_clk;
+  logic                  frame_taken;
   logic [7:0]            lambda;
   logic                  window_idle;
   logic                  take;
@@ -79,19 +82,28 @@ module dispatcher (
   logic [15:0]           frame_number;
 
   // Source port
+  logic [63:0]           src_samples;
+  logic                  pin_ready;
+  logic                  pin_valid;
+  logic                  pin_sof;
   logic [63:0]           pin_samples;
-  logic                  port_ready;
   logic                  in_fire;
-  logic                  spare_valid;
-  logic                  spare_sof;
-  logic [63:0]           spare_data;
-  logic                  spare_next;
+  logic                  core_room;
+  logic                  start_open;
+  logic [1:0]            queue_count;
+  logic [1:0]            queue_count_next;
+  logic [1:0]            queue_write;
+  logic [1:0]            queue_read;
+  logic [2:0]            queue_sof;
+  logic [2:0][63:0]      queue_data;
+  logic                  queue_empty;
+  logic                  queue_push;
+  logic                  queue_pop;
   logic                  head_valid;
   logic                  head_sof;
   logic [63:0]           head_data;
   logic                  head_free;
   logic                  head_consume;
-  logic                  start_open;
   logic                  port_boundary;
   logic                  port_frame_end;
   logic                  boundary_next;
@@ -145,10 +157,24 @@ module dispatcher (
   logic [5:0][127:0]     row_chain_data;
   logic [7:0]            stage_ready;
 
+  // Local copies of the core reset. The source side sits at the south end of
+  // the spine, the window side at the inner corner.
+  reset_stage u_window_reset (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .delayed_rst_n (window_rst_n)
+  );
+
+  reset_stage u_source_reset (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .delayed_rst_n (source_rst_n)
+  );
+
   // Core copy of the set, taken only while PENDING holds the staged set still
   clock_gate u_set_gate (
     .clk       (clk),
-    .enable    (take),
+    .enable    (frame_taken),
     .test_mode (test_mode),
     .gated_clk (set_clk)
   );
@@ -162,65 +188,123 @@ module dispatcher (
     affine <= staged_affine;
   end
 
-  // Frame start
-  assign window_idle = ~predictor_busy & ~mapper_busy & ~fetch_busy;
+  // Frame start. The source side takes the set when the src_sof beat reaches
+  // the head of its queue. The window side copies it, counts the frame and
+  // raises frame_start a cycle later, because the two sides are far apart.
+  // PENDING holds the staged set still until the taken event has reached the
+  // register domain, which is after the copy.
   assign take = head_valid & head_sof & ~frame_active & set_pending & window_idle;
+
+  always_ff @(posedge clk) begin
+    if (!source_rst_n) begin
+      frame_taken <= 1'b0;
+    end else begin
+      frame_taken <= take;
+    end
+  end
 
   // Events held two clk cycles for one axil_clk edge
   assign set_taken_event = |taken_hold;
   assign source_error_event = |error_hold;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!window_rst_n) begin
+      window_idle <= 1'b0;
       taken_hold <= 2'b00;
       error_hold <= 2'b00;
       frame_start <= 1'b0;
       frame_count <= 16'd0;
     end else begin
-      taken_hold <= {taken_hold[0], take};
+      window_idle <= ~predictor_busy & ~mapper_busy & ~fetch_busy;
+      taken_hold <= {taken_hold[0], frame_taken};
       error_hold <= {error_hold[0], head_drop | head_short};
-      frame_start <= take;
-      if (take) begin
+      frame_start <= frame_taken;
+      if (frame_taken) begin
         frame_count <= frame_count + 16'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (frame_taken) begin
       frame_number <= frame_count;
     end
   end
 
-  // Source port with one spare beat, bits 9:2 of each sample
+  // Source pin stage. It sits at the south edge, a cycle away from the queue
+  // behind it, so ready comes from a credit: the queue grants it only while
+  // the head alone is full, which leaves room for the three beats that can
+  // still be on their way.
   for (genvar i = 0; i < 8; i++) begin : g_sample
-    assign pin_samples[8 * i +: 8] = src_data[16 * i + 2 +: 8];
+    assign src_samples[8 * i +: 8] = src_data[16 * i + 2 +: 8];
   end
 
-  assign in_fire = src_valid & port_ready & gate_n;
-  assign src_ready = port_ready & gate_n;
-  assign head_free = ~head_valid | head_consume;
-  assign spare_next = spare_valid ? ~head_free : (in_fire & ~head_free);
+  assign src_ready = pin_ready & gate_n;
+  assign in_fire = src_valid & src_ready;
 
   // Once a frame's last beat is in, ready waits for a pending set and an
   // idle window side, so that the next frame's src_sof stays at the port
-  assign start_open = set_pending & window_idle;
   assign port_frame_end = in_fire & ~src_sof & ~port_boundary & (port_beat == 5'd31) & port_last_column & port_last_row;
   assign boundary_next = (port_boundary | port_frame_end) & ~(in_fire & src_sof);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-      spare_valid <= 1'b0;
-      port_ready <= 1'b0;
+    if (!source_rst_n) begin
+      pin_valid <= 1'b0;
+      pin_ready <= 1'b0;
       port_boundary <= 1'b1;
     end else begin
-      if (head_free) begin
-        head_valid <= spare_valid | in_fire;
-      end
-      spare_valid <= spare_next;
-      port_ready <= ~spare_next & (~boundary_next | start_open);
+      pin_valid <= in_fire;
+      pin_ready <= core_room & (~boundary_next | start_open);
       port_boundary <= boundary_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_sof <= src_sof;
+    pin_samples <= src_samples;
+  end
+
+  // Source queue: the head register and three entries behind it
+  assign head_free = ~head_valid | head_consume;
+  assign queue_empty = queue_count == 2'd0;
+  assign queue_pop = head_free & ~queue_empty;
+  assign queue_push = pin_valid & ~(head_free & queue_empty);
+  assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
+
+  always_ff @(posedge clk) begin
+    if (!source_rst_n) begin
+      head_valid <= 1'b0;
+      queue_count <= 2'd0;
+      queue_write <= 2'd0;
+      queue_read <= 2'd0;
+      core_room <= 1'b0;
+      start_open <= 1'b0;
+    end else begin
+      if (head_free) begin
+        head_valid <= ~queue_empty | pin_valid;
+      end
+      queue_count <= queue_count_next;
+      if (queue_push) begin
+        queue_write <= (queue_write == 2'd2) ? 2'd0 : queue_write + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_read <= (queue_read == 2'd2) ? 2'd0 : queue_read + 2'd1;
+      end
+      core_room <= queue_count_next == 2'd0;
+      start_open <= set_pending & window_idle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 3; entry++) begin
+      if (queue_push && queue_write == 2'(entry)) begin
+        queue_sof[entry] <= pin_sof;
+        queue_data[entry] <= pin_samples;
+      end
+    end
+    if (head_free) begin
+      head_sof <= queue_empty ? pin_sof : queue_sof[queue_read];
+      head_data <= queue_empty ? pin_samples : queue_data[queue_read];
     end
   end
 
@@ -248,17 +332,6 @@ module dispatcher (
     port_last_row <= port_block_y == height_blocks - 8'd1;
   end
 
-  always_ff @(posedge clk) begin
-    if (!spare_valid) begin
-      spare_sof <= src_sof;
-      spare_data <= pin_samples;
-    end
-    if (head_free) begin
-      head_sof <= spare_valid ? spare_sof : src_sof;
-      head_data <= spare_valid ? spare_data : pin_samples;
-    end
-  end
-
   // Source beats. A block's first beat waits for its partition's ready. That
   // ready reflects a row at most 8 cycles after the row leaves (5 stages up
   // the spine, the partition, 2 registers back), and the next block to the
@@ -273,7 +346,7 @@ module dispatcher (
   assign beat_samples = zero_fill ? 64'd0 : head_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!source_rst_n) begin
       frame_active <= 1'b0;
       frame_fresh <= 1'b0;
       zero_fill <= 1'b0;
@@ -335,7 +408,7 @@ module dispatcher (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!source_rst_n) begin
       row_chain_valid[3] <= 1'b0;
     end else begin
       row_chain_valid[3] <= beat_go & beat_index[0];
@@ -355,7 +428,7 @@ module dispatcher (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!source_rst_n) begin
       source_ready_seen <= 8'd0;
     end else begin
       source_ready_seen <= stage_ready;
@@ -385,7 +458,7 @@ module dispatcher (
   };
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!window_rst_n) begin
       issue_partition <= 3'd0;
       data_partition <= 3'd0;
       fill_started <= 8'd0;
@@ -410,7 +483,7 @@ module dispatcher (
 
   // Fill bus root, descriptors in gaps between fill beats
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!window_rst_n) begin
       chain_valid[3] <= 1'b0;
     end else begin
       chain_valid[3] <= beat_valid | send_descriptor;
@@ -436,7 +509,7 @@ module dispatcher (
     end
   end
 
-  assign chain_rst_n[3] = rst_n;
+  assign chain_rst_n[3] = window_rst_n;
 
   // Row stages. Rows 0 to 2 each serve a west partition and the mirrored
   // east partition beside it, slots 4 and 5 one partition each.

@@ -31,6 +31,15 @@ module fetch_engine (
   output logic               fetch_error_event
 );
 
+  logic unit_rst_n;
+
+  // Local copy of the core reset
+  reset_stage u_unit_reset (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .delayed_rst_n (unit_rst_n)
+  );
+
   // Row generator
   logic        row_active;
   logic [6:0]  row_count;
@@ -120,7 +129,7 @@ module fetch_engine (
   assign busy = row_active;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       row_active <= 1'b0;
       split_pending <= 1'b0;
     end else if (block_start) begin
@@ -154,7 +163,7 @@ module fetch_engine (
 
   // Staged burst
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       staged_valid <= 1'b0;
     end else begin
       staged_valid <= (staged_valid & ~ar_load) | generate_burst;
@@ -181,7 +190,7 @@ module fetch_engine (
   assign m_axi_arlen = {6'd0, ar_length};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       ar_valid <= 1'b0;
       ar_length <= 2'd0;
       ar_fired <= 1'b0;
@@ -207,7 +216,7 @@ module fetch_engine (
   assign burst_done = r_valid & r_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       bursts_outstanding <= 5'd0;
     end else begin
       bursts_outstanding <= bursts_outstanding + {4'd0, generate_burst} - {4'd0, burst_done};
@@ -221,7 +230,7 @@ module fetch_engine (
   assign m_axi_rready = r_ready & gate_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       beats_outstanding <= 7'd0;
       r_ready <= 1'b0;
       r_valid <= 1'b0;
@@ -249,7 +258,7 @@ module fetch_engine (
   assign fifo_pop = (fifo_count != 5'd0) & (~current_valid | (r_valid & last_beat));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       fifo_write <= 4'd0;
       fifo_read <= 4'd0;
       fifo_count <= 5'd0;
@@ -292,7 +301,7 @@ module fetch_engine (
   assign fill_total = {1'b0, fill_count} + beat_bytes;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       current_valid <= 1'b0;
       beat_index <= 2'd0;
       row_odd <= 1'b0;
@@ -356,7 +365,7 @@ module fetch_engine (
 
   // Merge stage
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       merge_valid <= 1'b0;
       merge_emit <= 1'b0;
     end else begin
@@ -410,7 +419,7 @@ module fetch_engine (
 
   // Fill beat address
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       window_addr <= 7'd0;
       window_reference <= 1'b0;
     end else if (window_valid) begin

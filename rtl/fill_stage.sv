@@ -26,6 +26,15 @@ module fill_stage #(
   output logic [PARTITIONS-1:0] stage_free
 );
 
+  logic unit_rst_n;
+
+  // Local copy of the core reset
+  reset_stage u_unit_reset (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .delayed_rst_n (unit_rst_n)
+  );
+
   logic payload_clk;
 
   // Partition reset
@@ -34,7 +43,7 @@ module fill_stage #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       stage_valid <= 1'b0;
     end else begin
       stage_valid <= upstream_valid;
@@ -62,7 +71,7 @@ module fill_stage #(
 
   // Free reports, masked in reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       stage_free <= '0;
     end else begin
       stage_free <= partition_free & {PARTITIONS{stage_rst_n}};

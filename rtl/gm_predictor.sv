@@ -23,6 +23,15 @@ module gm_predictor (
   output logic [1:0][13:0]      predictor_y
 );
 
+  logic unit_rst_n;
+
+  // Local copy of the core reset
+  reset_stage u_unit_reset (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .delayed_rst_n (unit_rst_n)
+  );
+
   localparam logic [4:0] OFFSET_STEP = 5'd19;
   localparam logic [4:0] ROUND_STEP = 5'd20;
 
@@ -105,7 +114,7 @@ module gm_predictor (
 
   // Block sequence
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       running <= 1'b0;
       block_valid <= 1'b0;
       step <= 5'd0;

@@ -19,6 +19,15 @@ module result_collector (
   input  logic [7:0][95:0]  partition_res_data
 );
 
+  logic unit_rst_n;
+
+  // Local copy of the core reset
+  reset_stage u_unit_reset (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .delayed_rst_n (unit_rst_n)
+  );
+
   // Chains are indexed by slot. Slot 3 holds no partition, so index 3 is
   // the request root and the empty end of both word chains. Neighbours are
   // listed for slots 5 down to 0, requests from the nearer slot and words
@@ -46,7 +55,7 @@ module result_collector (
   assign request = (words_expected == 2'd0) & ~output_valid & ~spare_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       due_partition <= 3'd0;
       words_expected <= 2'd0;
       request_valid[3] <= 1'b0;
@@ -129,7 +138,7 @@ module result_collector (
   assign output_free = ~output_valid | (gate_n & res_ready);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       output_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin

@@ -21,13 +21,22 @@ module result_stage #(
   input  logic [PARTITIONS-1:0][95:0]     partition_res_data
 );
 
+  logic unit_rst_n;
+
+  // Local copy of the core reset
+  reset_stage u_unit_reset (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .delayed_rst_n (unit_rst_n)
+  );
+
   logic [PARTITIONS-1:0][1:0] words_wanted;
   logic [PARTITIONS-1:0]      capture;
   logic [95:0]                merged_data;
 
   // Request
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       request_valid <= 1'b0;
     end else begin
       request_valid <= request_in_valid;
@@ -46,7 +55,7 @@ module result_stage #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < PARTITIONS; i++) begin
-      if (!rst_n) begin
+      if (!unit_rst_n) begin
         words_wanted[i] <= 2'd0;
       end else if (request_in_valid && request_in_target == INDEX[3 * i +: 3]) begin
         words_wanted[i] <= 2'd2;
@@ -57,7 +66,7 @@ module result_stage #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       word_valid <= 1'b0;
     end else begin
       word_valid <= (|capture) | word_in_valid;

@@ -21,10 +21,19 @@ module source_stage #(
   output logic [PARTITIONS-1:0] stage_ready
 );
 
+  logic unit_rst_n;
+
+  // Local copy of the core reset
+  reset_stage u_unit_reset (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .delayed_rst_n (unit_rst_n)
+  );
+
   logic payload_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       stage_valid <= 1'b0;
     end else begin
       stage_valid <= upstream_valid;
@@ -50,7 +59,7 @@ module source_stage #(
 
   // Ready reports, masked in reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       stage_ready <= '0;
     end else begin
       stage_ready <= partition_ready & {PARTITIONS{partition_rst_n}};

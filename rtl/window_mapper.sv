@@ -34,6 +34,15 @@ module window_mapper (
   output logic [1:0][39:0]      window_address
 );
 
+  logic unit_rst_n;
+
+  // Local copy of the core reset
+  reset_stage u_unit_reset (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .delayed_rst_n (unit_rst_n)
+  );
+
   // One-hot states
   localparam logic [5:0] IDLE = 6'b000001;
   localparam logic [5:0] POSITION = 6'b000010;
@@ -102,7 +111,7 @@ module window_mapper (
 
   // Sequence
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       state <= IDLE;
       window_valid <= 1'b0;
       reference <= 1'b0;

@@ -76,3 +76,65 @@ Not run
 -------
 
 Global route, the early IR run and sign-off were not run for these attempts.
+
+Pin stage, source queue and reset stages
+----------------------------------------
+
+The RTL now registers the source port at its pins. ``src_valid``, ``src_sof`` and the samples go into a pin
+stage, and the beats pass to a queue of four (the head register and three entries). Because the pins are a cycle
+away from the queue, ``src_ready`` comes from a credit: the queue grants it only while the head alone is full,
+which leaves room for the three beats that can still arrive. The frame-end logic that holds ``src_ready`` low
+between frames stays with the pin stage. The top bench and the four-state reset run pass on the new RTL.
+
+The first placement with the pin stage (``make top-place`` from synthesis, abstract from the partition's clock-tree
+database) missed by much more. The placer drew the dispatcher's source side down to the pins, and now the
+synchronized core reset crossed the die in one cycle, from the reset synchronizer at the west pins to the source
+side at the south edge::
+
+    Startpoint: u_core_reset/logic_stages[1]$_DFF_P_
+    u_dispatcher/frame_count[13]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L)  793.67 1085.00 -291.34 (VIOLATED)
+
+Every path below -42 ps started at the reset synchronizer or at ``rst_n``. Two changes followed:
+
+* Each unit that the reset reaches takes it through one register of its own (``rtl/reset_stage.sv``), and the
+  dispatcher has one for its window side and one for its source side. All copies are one cycle behind the
+  synchronizer, so the units still leave reset together, and the ports stay closed by the synchronizer's gate
+  output meanwhile.
+* ``take``, decided at the source queue, now reaches the window side through a register (``frame_taken``). The core
+  copy of the set, the frame count and ``frame_start`` follow a cycle later. ``window_idle`` is registered too.
+  PENDING holds the staged set until the taken event has reached the register domain, which is after the copy.
+
+The placer also pulled the pin registers up the spine, where ``src_valid`` missed by 42 ps into ``pin_ready``.
+``place.tcl`` now holds the 91 pin-stage registers in the south margin under the source pins through global
+placement, and lets detailed placement legalize them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (scan flops, SS, ideal clocks)
+     - WNS
+     - TNS
+     - Worst hold
+   * - Before, source port at the corner
+     - -76.4 ps
+     - -1,059 ps
+     - +33.7 ps
+   * - Pin stage and queue, reset unchanged
+     - -329.8 ps
+     - -9,612 ps
+     - +13.6 ps
+   * - With reset stages, ``frame_taken`` and the pin stage held at the pins
+     - -20.7 ps
+     - -54 ps
+     - +10.9 ps
+
+The two worst paths are ``rst_n`` through the reset synchronizer's test-mode bypass, to ``src_ready`` (-20.7 ps)
+and to ``pin_ready`` (-16.1 ps). In functional mode ``test_mode`` is low. With ``test_mode`` and ``scan_en`` held at
+0 the worst slack is -17.2 ps, from ``height_blocks`` at the corner to ``port_last_row`` in the pin stage, and the
+synchronizer's gate output reaches ``src_ready`` with +1.4 ps. The top
+synthesized to 25,422 cells (6,374 flops), 24.3% SLVT.
+
+.. image:: armyworm_me_placed.png
+   :width: 300
+
+Not run: global route and sign-off on this placement at the time of this record.

@@ -3,9 +3,46 @@
 set top_input scan.odb
 source flow/armyworm_me/load.tcl
 
-# Port buffers, then global placement
+# Port buffers
 buffer_ports
+
+# Source pin stage
+# The pin registers and the port's frame counters see src_valid and src_sof 300 ps into the cycle, so they stand in
+# the south margin under the source pins, held there through global placement. Left free, the placer pulls them up
+# the spine towards the queue, and the input paths miss by 40 ps.
+set source_pins {}
+foreach port [$block getBTerms] {
+    if {[string match src_* [$port getName]]} {
+        lappend source_pins [$port getBBox]
+    }
+}
+set pins_left [tcl::mathfunc::min {*}[lmap box $source_pins {$box xMin}]]
+set pins_right [tcl::mathfunc::max {*}[lmap box $source_pins {$box xMax}]]
+set pin_stage {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_dispatcher/(pin|port)_} [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend pin_stage $inst
+    }
+}
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set x $pins_left
+set y [expr {[[$block getCoreArea] yMin] + $row_height}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $pin_stage] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth] + [$site getWidth]}]
+    if {$x > $pins_right} {
+        set x $pins_left
+        set y [expr {$y + $row_height}]
+    }
+}
+puts "[llength $pin_stage] source pin stage registers held between x [expr {$pins_left / double($dbu)}] and [expr {$pins_right / double($dbu)}] um"
+
 global_placement -density 0.6 -pad_left 1 -pad_right 1
+foreach inst $pin_stage {
+    $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # Long spine and edge nets, then setup with ideal clocks
