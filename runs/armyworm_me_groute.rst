@@ -175,3 +175,57 @@ as before.
 
 .. image:: armyworm_me_congestion.png
    :width: 300
+
+Source pin stage, and 12 um gaps
+--------------------------------
+
+The global route was repeated on the placement with the source pin stage and the reset registers (commit
+``d9a40a9``). Overflow rose to 54,755 and the worst setup slack at global-route parasitics was -4,968 ps. The
+router's own gcell figures, summed by layer and region, show where the overflow lies::
+
+    M3   spine-south    cap   156922 use   151411 over    7054
+    M4   gaps/margins   cap   197379 use    93258 over   14242
+    M4   partition      cap   111433 use    60861 over   15182
+    M4   spine-south    cap   112323 use    83922 over    5981
+    M6   gaps/margins   cap   144785 use    63312 over    6438
+    M6   partition      cap    83179 use    33502 over    4552
+    M7   partition      cap  3252954 use   141719 over     919
+
+The spine's M3 south of the corner is 96% used, while M7 over the partitions carries 4% of its capacity. M7 is
+vertical and the partitions block M1 to M6 over their whole area, so a wire can reach a band only by a jog on M4
+or M6 in a gap or a margin. The nets that detour through the gaps, for example ``u_collector/word_data[*]`` and
+``fill_data[*]``, are the red bars across the gaps. To test whether the gaps' horizontal tracks were the limit,
+the run was repeated with 12 um gaps, the widest channel the specification allows, from synthesis in a separate
+checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4 um gaps
+     - 12 um gaps
+   * - Die height
+     - 722.8 um
+     - 762.8 um
+   * - Total wire overflow
+     - 54,755
+     - 53,364
+   * - M4 overflow in gaps and margins
+     - 14,242
+     - 11,177
+   * - M3 overflow in the spine south of the corner
+     - 7,054
+     - 7,569
+   * - Placed setup WNS at SS, ideal clocks
+     - -20.7 ps
+     - -54.2 ps
+   * - Worst setup slack, global-route parasitics
+     - -4,968 ps
+     - -3,554 ps
+
+Wider gaps did not help, and the gaps stay at 4 um. The spine's vertical tracks are the limit, and the bands are
+reached too late, at the gaps, after the wire has already run along the spine from its register. Detailed routing
+of the top was not started.
+
+.. image:: armyworm_me_congestion.png
+   :width: 300

@@ -84,7 +84,8 @@ The RTL now registers the source port at its pins. ``src_valid``, ``src_sof`` an
 stage, and the beats pass to a queue of four (the head register and three entries). Because the pins are a cycle
 away from the queue, ``src_ready`` comes from a credit: the queue grants it only while the head alone is full,
 which leaves room for the three beats that can still arrive. The frame-end logic that holds ``src_ready`` low
-between frames stays with the pin stage. The top bench and the four-state reset run pass on the new RTL.
+between frames stays with the pin stage. The top bench, coverage, the top's mutants and the four-state reset run
+pass on the new RTL.
 
 The first placement with the pin stage (``make top-place`` from synthesis, abstract from the partition's clock-tree
 database) missed by much more. The placer drew the dispatcher's source side down to the pins, and now the
