@@ -98,3 +98,13 @@ top-ir-early: top-place
 	  done && \
 	  $(TOP_REDO) write $(TOP_BUILD)/ir_early.stamp $(TOP_SETTINGS) \
 	    $(TOP_BUILD)/place.stamp flow/armyworm_me/ir_early.tcl flow/armyworm_me/bumps.toml; }
+
+TOP_SDC := constraints/armyworm_me.func.sdc constraints/armyworm_me.scan.sdc
+
+# Clock tree: the partitions' trunk by script, the register trees padded to match it
+.PHONY: top-cts
+top-cts: top-place
+	@$(TOP_REDO) check $(TOP_BUILD)/cts.stamp --output $(TOP_BUILD)/cts.odb $(TOP_SETTINGS) \
+	  $(TOP_BUILD)/place.stamp flow/armyworm_me/cts.tcl $(TOP_SDC) || { \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/cts.log flow/armyworm_me/cts.tcl && \
+	  $(TOP_REDO) write $(TOP_BUILD)/cts.stamp $(TOP_SETTINGS) $(TOP_BUILD)/place.stamp flow/armyworm_me/cts.tcl $(TOP_SDC); }

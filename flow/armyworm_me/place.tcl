@@ -43,6 +43,11 @@ global_placement -density 0.6 -pad_left 1 -pad_right 1
 foreach inst $pin_stage {
     $inst setPlacementStatus PLACED
 }
+
+# One tie cell for each constant input, beside it. A single tie cell drove 194 pins along the spine.
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
 estimate_parasitics -placement
 
 # Long spine and edge nets, then setup with ideal clocks

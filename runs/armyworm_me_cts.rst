@@ -1,0 +1,84 @@
+Top clock tree
+==============
+
+``make top-cts`` built the top's clock tree on the placement of commit ``d9a40a9`` with one tie cell for each
+constant input (``place.tcl`` now runs ``repair_tie_fanout``, after a single TIELO was seen driving 194 pins along
+the spine with 2.76 ns of slew). Timing is at SS with placement parasitics and the partition's Liberty model from its
+clock-tree database, so every figure here is an estimate.
+
+Structure
+---------
+
+The partitions' clock pins are taken off the net before the stock tree builder runs, so that it builds trees for
+the top's own registers and clock gates only. The partitions get a trunk that ``cts.tcl`` places itself: BUFx12f
+stages at most 45 um apart from the ``clk`` pin east through slot 3 to the spine 6 um north of the inner corner,
+then one branch north and one south, and a BUFx12 tap in each row that drives the row's west and east partition
+pins. The taps nearer the turn are padded with BUFx2 stages (21.4 ps each) up to the farthest tap.
+
+The register trees hang off the trunk. Their branches are padded to their latest sibling, and then the whole
+``clk`` register tree is padded so that its mean arrival equals the partition pins' arrival plus the middle of the
+partition model's clock insertion (251.6 to 348.9 ps). The ``axil_clk`` tree has its own trunk from its south pin
+and is padded to meet ``clk`` at the crossing registers.
+
+We tried ``set_clock_latency -300`` on the partition pins first. The tree builder ignored it. With the partitions
+left on the net, the builder balanced them poorly (table below).
+
+Results
+-------
+
+::
+
+    partition clock pins midway 416.8 to 422.9 ps, spread 6.1 ps, early 388.8, late 451.3 ps
+    partition registers through their pins, nominal 681.6 to 755.0 ps, derated 640.4 to 799.9 ps
+    clk registers 5775, midway 700.7 to 749.5 ps, mean 722.6 ps, early 649.8, late 800.1 ps
+    crossing registers clk 549, mean arrival 720.5 ps
+    crossing registers axil_clk 526, mean arrival 716.4 ps
+    worst slack max -44.97
+    tns max -106.07
+    worst slack min 9.44
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stock builder, partitions on the net
+     - ``cts.tcl``
+   * - Partition clock pins
+     - 339 to 392 ps
+     - 416.8 to 422.9 ps
+   * - ``clk`` registers
+     - 691 to 770 ps
+     - 700.7 to 749.5 ps
+   * - ``axil_clk`` registers
+     - 347 to 535 ps
+     - 708.4 to 727.6 ps
+   * - Skew through the hierarchy, nominal
+     - about 165 ps
+     - 73.6 ps
+   * - Setup WNS before repair
+     - -787 ps
+     - -122.2 ps
+   * - Hold WNS before repair
+     - -778 ps
+     - -95.7 ps
+   * - Setup after repair
+     - not run
+     - -45.0 ps, TNS -106 ps
+   * - Hold after repair, SS
+     - not run
+     - +9.4 ps
+
+The nominal skew sets the top's registers against the partition pins plus the model's insertion range with the
+5% derate taken out. It is mostly the partition's own spread of 67 ps. The setup misses left are
+``u_dispatcher/port_last_column`` (-45.0 ps), ``port_last_row`` (-35.0 ps) and the ``src_valid`` input of
+partition 4 (-26.1 ps). They lose the 5% derate on about 600 ps of register-tree latency that launch and capture do
+not share. The tree added 1,320 cells from the builder, 37 trunk and tap buffers, 319 padding stages, and 2,827 hold
+buffers.
+
+Not done
+--------
+
+Only the slow corner is loaded (``load.tcl``), so hold at FF is not repaired: timed alone at FF it misses by
+40.8 ps on 1,294 endpoints. The flat skew check through the partition netlists, routing and sign-off were not run.
+The plan expects about 150 ps from ``clk`` to a partition pin; the trunk gives 417 to 423 ps, from about 526 um of
+trunk to row 0 and the padding of the nearer rows.
