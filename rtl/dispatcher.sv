@@ -110,6 +110,8 @@ module dispatcher (
   logic [4:0]            port_beat;
   logic [7:0]            port_block_x;
   logic [7:0]            port_block_y;
+  logic [8:0]            port_last_x;
+  logic [7:0]            port_last_y;
   logic                  port_last_column;
   logic                  port_last_row;
 
@@ -327,9 +329,17 @@ module dispatcher (
     end
   end
 
+  // The frame size comes from the corner, so the pin stage compares against
+  // a copy of its own. The copy lags the core copy by a cycle, and the first
+  // compare that counts is at the end of the first block, 32 beats on.
   always_ff @(posedge clk) begin
-    port_last_column <= {1'b0, port_block_x} == width_blocks - 9'd1;
-    port_last_row <= port_block_y == height_blocks - 8'd1;
+    port_last_x <= width_blocks - 9'd1;
+    port_last_y <= height_blocks - 8'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    port_last_column <= {1'b0, port_block_x} == port_last_x;
+    port_last_row <= port_block_y == port_last_y;
   end
 
   // Source beats. A block's first beat waits for its partition's ready. That

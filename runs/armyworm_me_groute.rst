@@ -229,3 +229,83 @@ of the top was not started.
 
 .. image:: armyworm_me_congestion.png
    :width: 300
+
+Stage registers at their pins
+-----------------------------
+
+The wires across each cut of the spine south of the corner were counted from the pins they join: 700 to 800
+nets, about 490 of them the fill, source and result chains (267, 130 and 98 bits). Every hop of a chain runs
+from one row's stage to the next and has no pin on the way, but it cannot reach a band except through a gap. The
+router's capacity in the spine is 561 tracks (M3 247, M5 182, M7 132 at an adjustment of 0.25), and M3 was over
+capacity at every cut (248 to 298 of 247). The placer had also pulled whole stages away from their partition pins,
+for example the fill stage of row 2 to a median height of 414 um against pins at 309 um, so that the bus passed
+that stretch of the spine twice.
+
+Four changes were tried in a separate checkout, each judged at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow
+     - M3 / M4 / M6 / M7 overflow
+     - Wires across partition 1's south edge
+     - Placed WNS
+   * - base
+     - scripts of commit ``d9a40a9``
+     - 54,755
+     - 8,990 / 36,897 / 13,787 / 1,865
+     - 820
+     - -20.7 ps
+   * - E1
+     - stage registers held at their pins through global placement
+     - 40,878
+     - 6,097 / 28,672 / 10,980 / 1,322
+     - 737
+     - -118.2 ps
+   * - E2
+     - E1, and the AXI4-Lite port registers under the west band
+     - 75,377
+     - 11,696 / 52,160 / 16,737 / 3,400
+     - 914
+     - -119.6 ps
+   * - E3
+     - E1, and a layer adjustment of 0.10 on M7
+     - 25,125
+     - 4,082 / 19,207 / 6,559 / 528
+     - 740
+     - -118.2 ps
+
+E1 places each register of a row stage in the row of the partition pins that it drives or samples, alternating
+either side of the spine's centre line, and holds it there through global placement. 2,476 registers then sat
+within 0.6 um of their pins on average. E3 keeps less of M7 back, since M7 carries only through wires, with no
+pins to reach. That adds capacity to the router's sums only, and detailed routing must confirm it. E2 made things
+worse: the repair buffers on the long AXI4-Lite nets were legalized into the spine, the nearest free rows. The
+installed OpenROAD has no command that limits one net's layers, so long nets can only be steered through
+placement.
+
+E1 and E3 are now in ``place.tcl`` and ``groute.tcl``. E1's placed WNS of -118.2 ps comes from the source pin
+stage's compare against ``width_blocks`` and ``height_blocks`` at the corner, 360 um away. The pin stage now compares
+against a copy of its own, a cycle behind the core copy, which the first block's 32 beats hide.
+
+Even with every long net off the spine, the three chains alone need about 490 of its 561 tracks, so a clean route
+will probably need narrower spine buses. The fill bus is 40% busy at 256 bits and would be 80% busy at 128 bits.
+That changes the partition's port and the architecture, and needs a review first. It was not done. Neither
+FastRoute nor detailed routing was run on these placements.
+
+With the pin stage's own frame-size copy, E1, E3 and one tie cell for each constant input, the whole top flow was
+run again from synthesis (commit of this record)::
+
+    2476 spine stage registers held at their partition pins
+    worst slack max -14.53
+    Total wire overflow:   31086
+    worst slack max -2378.91
+
+The placed WNS of -14.5 ps is the path from ``rst_n`` through the reset synchronizer's test-mode bypass to
+``src_ready``, which functional mode does not have. The overflow by layer is 4,898 on M3, 24,632 on M4, 2,019 on
+M5, 8,805 on M6 and 656 on M7, so the jogs on M4 and M6 are now the largest part. The global-route timing is still
+set by the detours. Detailed routing of the top was not started, and R1 stays open.
+
+.. image:: armyworm_me_congestion.png
+   :width: 300

@@ -6,6 +6,8 @@ source flow/armyworm_me/load.tcl
 # Top signals stay on M2 to M7
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+# M7 holds through wires only, in the spine and over the port bands, with no pins to reach, so less of it is kept back.
+set_global_routing_layer_adjustment M7 0.10
 
 # The CUGR router keeps to the partition abstract's obstructions, which end at M6. FastRoute also blocks the layer
 # above a macro's highest obstruction, so it takes M7 away over every partition, the port bands included.

@@ -39,8 +39,102 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts "[llength $pin_stage] source pin stage registers held between x [expr {$pins_left / double($dbu)}] and [expr {$pins_right / double($dbu)}] um"
 
+# Spine row stages
+# Each register of the fill, source and result stages is placed at the height of the partition pins that it drives or
+# samples and held there through global placement. A bus bit then crosses the spine on M4 to both partitions of its
+# row and runs on to the next row's stage as one vertical wire. Left free, the placer pulls whole stages up to 100 um
+# towards the neighbouring row, and the bus passes that stretch of the spine twice.
+proc partition_pin_height {net depth} {
+    set heights {}
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[[$inst getMaster] getName] eq "search_partition"} {
+            set box [$pin getBBox]
+            lappend heights [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    if {[llength $heights] || $depth == 0} {
+        return $heights
+    }
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[$pin isInputSignal] && [string match {INV*} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend heights {*}[partition_pin_height [$output getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $heights
+}
+
+proc stage_register_height {flop} {
+    if {[$flop findITerm QN] eq "NULL" || [[$flop findITerm QN] getNet] eq "NULL"} {
+        return ""
+    }
+    # Fill and source stages drive the pins through the output inverter
+    set heights [partition_pin_height [[$flop findITerm QN] getNet] 1]
+    if {[llength $heights]} {
+        return [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+    }
+    # Result stages sample them through the merge gate in front of D
+    set heights {}
+    foreach pin [[[$flop findITerm D] getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+            foreach input [[$pin getInst] getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend heights {*}[partition_pin_height [$input getNet] 0]
+                }
+            }
+        }
+    }
+    if {[llength $heights]} {
+        return [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+    }
+    return ""
+}
+
+set west_port_edge 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "search_partition" && [$inst getOrient] eq "R0"} {
+        set west_port_edge [expr {max($west_port_edge, [[$inst getBBox] xMax])}]
+    }
+}
+set spine_centre [expr {($west_port_edge + [[$block getDieArea] xMax] / 2) / 2}]
+set site_width [$site getWidth]
+set row_bottom [[$block getCoreArea] yMin]
+array set row_fill {}
+set stage_registers {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_(dispatcher|collector)/g_(row|north)\\?\[\d\\?\]\.u_(fill|source|result)_stage/} [$inst getName]]
+        || ![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set height [stage_register_height $inst]
+    if {$height eq ""} {
+        continue
+    }
+    set row [expr {int(round(($height - $row_bottom) / double($row_height) - 0.5))}]
+    set count [expr {[info exists row_fill($row)] ? $row_fill($row) : 0}]
+    set row_fill($row) [expr {$count + 1}]
+    # Alternate either side of the spine's centre line
+    set width [[$inst getMaster] getWidth]
+    set slot [expr {$count / 2}]
+    if {$count % 2} {
+        set x [expr {$spine_centre + $slot * ($width + $site_width)}]
+    } else {
+        set x [expr {$spine_centre - ($slot + 1) * ($width + $site_width)}]
+    }
+    set x [expr {($x / $site_width) * $site_width}]
+    $inst setLocation $x [expr {$row_bottom + $row * $row_height}]
+    $inst setPlacementStatus FIRM
+    lappend stage_registers $inst
+}
+puts "[llength $stage_registers] spine stage registers held at their partition pins"
+
 global_placement -density 0.6 -pad_left 1 -pad_right 1
-foreach inst $pin_stage {
+foreach inst [concat $pin_stage $stage_registers] {
     $inst setPlacementStatus PLACED
 }
 
