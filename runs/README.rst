@@ -116,3 +116,48 @@ so their figures are estimates.
      -
      - not run
      - as placed
+   * - ``armyworm_me_srcport``
+     - top
+     - placement, source pin stage and queue, before the reset registers
+     - -329.8 ps
+     - -9,612 ps
+     - +13.6 ps
+     -
+     - not run
+     - as placed
+   * - ``armyworm_me_srcport``
+     - top
+     - placement, pin stage held at the pins, a reset register per unit (``d9a40a9``)
+     - -20.7 ps
+     - -54 ps
+     - +10.9 ps
+     -
+     - not run
+     - 25,422 top cells, 6,374 flops
+   * - ``armyworm_me_groute``
+     - top
+     - global route of ``d9a40a9``; and with 12 um gaps
+     - -4,968 ps; -3,554 ps (detours)
+     -
+     -
+     - 54,755; 53,364
+     - not run
+     - as placed
+   * - ``armyworm_me_cts``
+     - top
+     - clock tree, setup and hold repair at SS (``d193d27``)
+     - -45.0 ps
+     - -106 ps
+     - +9.4 ps SS, FF not repaired
+     -
+     - not run
+     - 1,696 tree cells, 2,827 hold buffers
+   * - ``armyworm_me_groute``
+     - top
+     - stage registers at their pins, M7 adjustment 0.10 (``0eb1729``)
+     - -14.5 ps (placed)
+     - -14.5 ps (placed)
+     - +10.8 ps
+     - 31,086
+     - not run
+     - 25,417 top cells, 6,391 flops

@@ -82,3 +82,52 @@ Only the slow corner is loaded (``load.tcl``), so hold at FF is not repaired: ti
 40.8 ps on 1,294 endpoints. The flat skew check through the partition netlists, routing and sign-off were not run.
 The plan expects about 150 ps from ``clk`` to a partition pin; the trunk gives 417 to 423 ps, from about 526 um of
 trunk to row 0 and the padding of the nearer rows.
+
+Both corners
+------------
+
+``load.tcl`` now loads the corners named in ``FLOW_CORNERS`` (SS when unset, so the other stages are unchanged),
+with the partition's model of each corner, and ``cts.tcl`` runs with SS and FF. Every arrival used for balancing
+is taken at SS. Two steps were added before the final repair: ``repair_design -max_wire_length 200``, which
+buffered a 290 um net into partition 4's ``src_valid``, and a useful-skew step that gives a register still missing
+setup padding stages on its clock pin, bounded by the slack of the paths it launches, its hold slack and the 100 ps
+skew target, and never on a port path. On the same placement as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS only
+     - SS and FF
+   * - Setup at SS
+     - -45.0 ps, TNS -106 ps
+     - +2.9 ps (+2.92 ps with SS alone loaded)
+   * - Hold at SS
+     - +9.4 ps
+     - +7.8 ps
+   * - Hold at FF, FF alone loaded
+     - -40.8 ps on 1,292 endpoints
+     - +7.3 ps
+   * - Insertion at the partition pins, SS / FF
+     - 416.8 to 422.9 ps / not timed
+     - 416.8 to 422.9 ps / 250.8 to 267.5 ps
+   * - Skew through the hierarchy, nominal, SS / FF
+     - 73.6 ps / not timed
+     - 73.6 ps / 82.9 ps
+   * - Hold buffers
+     - 2,827
+     - 7,556
+   * - Run time, 6 threads
+     - 5.5 min
+     - 11.6 min
+
+``port_last_column`` was the last setup miss (-10.8 ps after repair). One 21.4 ps stage on its clock gave +5.7 ps.
+Hold repair uses BUFx2 because the HB delay cells are barred (``*xp*``), so the FF hold margin costs about 4,700
+cells. Five slew misses remain at SS, the worst -23 ps.
+
+On the newer placement with the stage registers at their partition pins (commit ``0eb1729``), the same stage
+fails. The register tree comes out 87 ps later than the target with no padding left to take out, so skew through
+the hierarchy is 148.9 ps nominal, hold repair stops at the buffer limit (RSZ-0060) after 8,475 buffers, and setup
+is -23.4 ps on ``u_fetch/ar_address[*]``. The spine stage registers, now spread over the full height of each row,
+make the register tree deeper. Hanging them from each row's tap should give a shallower tree, and was not tried
+yet.

@@ -5,24 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${CI_JOBS:-14}
-passed=0
-failed=0
-failures=""
-
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  local started=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "--- $name passed in $((SECONDS - started)) s"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "--- $name FAILED in $((SECONDS - started)) s"
-  fi
-}
+source scripts/steps.sh
 
 # A signoff run passes on SIGNOFF PARTIAL or OPEN, which exit 0
 signoff_step() {
@@ -41,6 +24,4 @@ step partition_floorplan make --no-print-directory check-floorplan
 step top_synth make --no-print-directory partition-abstract top-synth
 step top_early signoff_step build/ci/armyworm_me.early signoff/armyworm_me.toml --early build/armyworm_me/synth.v
 
-echo "failed steps:${failures:- none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish

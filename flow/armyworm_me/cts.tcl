@@ -1,7 +1,7 @@
 # Armyworm-ME top clock tree
 
-# Both corners in one session, so that hold is repaired where it is shortest. The tree is balanced and its
-# figures are taken at the slow corner.
+# Both corners in one session, so that hold is repaired where it is shortest. The tree is balanced at the slow
+# corner.
 set ::env(FLOW_CORNERS) {SS FF}
 set top_input placed.odb
 source flow/armyworm_me/load.tcl
@@ -515,8 +515,8 @@ for {set round 0} {$round < 6} {incr round} {
 detailed_placement
 
 # The partitions' insertion delays in the model carry the constraints' 5% derates. Taken off, they give the
-# nominal range that is compared with the top's midway arrivals.
-# Returns the nominal range of clk arrivals through the hierarchy.
+# nominal range that is compared with the top's midway arrivals. Returns the nominal range of clk arrivals through
+# the hierarchy.
 proc report_tree {corner} {
     global partition_pins internal
     puts "tree at $corner"
@@ -606,10 +606,10 @@ puts "timing after setup repair"
 report_slack
 
 # Useful skew
-# A register that still misses setup is clocked later by whole padding stages, as far as the paths it launches and
-# its hold allow, and never so far that the skew through the hierarchy passes 100 ps. The pin stage's frame
-# comparators (port_last_column, port_last_row) need this, since their operands come from slot 3, 400 um away.
-# Registers on port paths stay at the mean, which their port budgets count from.
+# A register that still misses setup is clocked later by whole padding stages, as far as its own launched paths and
+# its hold allow, and only while the skew through the hierarchy stays under 100 ps. The pin stage's frame
+# comparators (port_last_column, port_last_row) take their operands from slot 3, 400 um away, and are the ones
+# that need it. Registers on port paths stay at the mean, which their port budgets count from.
 set skew_limit 100.0
 set skew_margin 10.0
 set latest_allowed [expr {[lindex $window 0] + $skew_limit - $skew_margin}]
@@ -618,10 +618,12 @@ set clock_pins {}
 dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
     dict set clock_pins [get_full_name [$pin instance]] $pin
 }
+# Each search frees the paths of the one before, so the endpoints are read out first.
+set misses [lmap end [find_timing_paths -path_delay max -scenes SS -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max 0] {list [[$end pin] instance] [sta::time_sta_ui [$end slack]]}]
 set skewed 0
-foreach end [find_timing_paths -path_delay max -scenes SS -group_path_count 100 -endpoint_path_count 1 \
-    -slack_max 0] {
-    set register [[$end pin] instance]
+foreach miss $misses {
+    lassign $miss register slack
     set name [get_full_name $register]
     if {![dict exists $clock_pins $name]} {
         continue
@@ -631,7 +633,7 @@ foreach end [find_timing_paths -path_delay max -scenes SS -group_path_count 100 
         puts "useful skew: $name is on a port path"
         continue
     }
-    set missing [expr {$skew_margin - [sta::time_sta_ui [$end slack]]}]
+    set missing [expr {$skew_margin - $slack}]
     set launched [lmap path [find_timing_paths -from $register -path_delay max -group_path_count 1] {
         expr {[sta::time_sta_ui [$path slack]] - $skew_margin}
     }]
