@@ -637,16 +637,26 @@ signoff`` rebuilds every level from a clean checkout to GDS and runs the
 command and these scripts. Until one such run passes at every level, each miss
 stands in ``signoff/pending`` with its figure.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``0eb1729``. By then both benches, coverage and
+mutants passed at both levels, and both levels placed within 5% of the clock
+period at SS with their scan flops. From then on an RTL change needs a reason
+from a report, a review finding or a failing test, and its run record names
+that reason. Coverage of 90% of lines and branches at both levels is part of
+every CI run.
+
 Planned figures
 ---------------
 
 These figures were planned before any layout. The measured values so far are
 in the table of runs (``runs/README.rst``) and in the records named here:
 24,457 partition cells at CANDIDATES 6, a partition core of 199.0 x 111.0 um
-at 50.2% utilization when placed, 26,557 top cells, a top of 426.3 x 722.8 um,
-885 vertical wires just south of the inner corner after the first global
-route, 0.49% top IR drop in the early run, and a longest search of 4,335
-cycles.
+at 50.2% utilization when placed, 25,417 top cells, a top of 426.3 x 722.8 um,
+800 vertical wires at partition 1's south edge after the latest global route,
+0.49% top IR drop in the early run, 417 to 423 ps from ``clk`` to the
+partition clock pins at SS, and a longest search of 4,335 cycles.
 
 .. list-table::
    :header-rows: 1

@@ -65,3 +65,17 @@ above it. The VSS map of the spread view is ``armyworm_me_ir_vss.png``.
 The run takes about four minutes a net. Not covered: the partitions' real current maps (hot spots beside the SAD
 array and the SRAM banks), the clock tree and repair buffers, decap, and current density, which the kit does not
 limit.
+
+Placement of the source pin stage
+---------------------------------
+
+``make top-ir-early`` ran again on the placement of commit ``d9a40a9``, with the same partition load::
+
+    Early static IR drop, spread partition view, 362.0 mW at 0.63 V
+    VDD worst partition   2.39 mV  0.38% at g_partition\[0\].u_partition
+    VDD worst cell        3.13 mV  0.50% at u_dispatcher/g_row\[0\].u_source_stage/stage_data\[67\]$_DFF_P_
+    VSS worst partition   2.49 mV  0.40% at g_partition\[0\].u_partition
+    VSS worst cell        3.80 mV  0.60% at u_dispatcher/pin_samples\[17\]$_DFF_P_
+
+The worst cells are now the source stage and pin stage registers at the south end of the spine. The drop stays
+well under the top's 2.0%. The partitions' own drop was not run.

@@ -17,24 +17,24 @@ cells coloured by unit (runs/search_partition_place.rst).*
 ## Status
 
 The design is **not signed off**. Both levels are synthesized at full size
-(8 partitions, 72 SRAMs) and placed, and the partition has its clock tree.
-Routing, GDS and the full `signoff run` have not been made yet, so no figure
-below is a sign-off figure. The partition's placement figures come from
-commit `5cea1a0`, its clock tree from commit `8583fbf`, the top's global route from commit `3eef6e4`,
-and the top's placement with its scan chains from commit `c04bf02`. The records in `runs/` name their
-runs.
+(8 partitions, 72 SRAMs), placed within 5% of the clock period at SS with their
+scan flops, and given clock trees. The partition is being taken through
+routing to GDS, the top is globally routed but overflows in its spine, and
+the full `signoff run` has not been made at either level, so no figure below
+is a sign-off figure. The RTL is frozen at commit `0eb1729`. Figures come
+from the commits named in the table and in the records in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition after its clock tree: +10.4 ps (placement parasitics); top placed with its scan flops: -76.4 ps with ideal clocks, on the source port's handshake | runs/search_partition_cts.rst, runs/armyworm_me_scan.rst |
-| Hold at SS and FF | 0 ps | partition after its clock tree: +12.7 ps at SS, +7.2 ps at FF; top not built | runs/search_partition_cts.rst |
+| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition after its clock tree +10.4 ps (`8583fbf`); top placed with its scan flops -14.5 ps, only on a test-mode bypass path (`0eb1729`); top after its clock tree +2.9 ps on the placement of `d193d27` (`5f64ec1`); all with placement parasitics | runs/search_partition_cts.rst, runs/armyworm_me_groute.rst, runs/armyworm_me_cts.rst |
+| Hold at SS and FF | 0 ps | partition +12.7 ps SS, +7.2 ps FF; top +7.8 ps SS, +7.3 ps FF (same runs) | runs/search_partition_cts.rst, runs/armyworm_me_cts.rst |
 | Uncertainty | 25 ps setup, 8 ps hold | in the SDCs of both modes | constraints/ |
-| Port budgets | fetch 380, source 300, results 335, AXI4-Lite 840 ps | in the SDC through `at_mean_arrival`; not met yet at the top's `src_valid` | runs/armyworm_me_place.rst |
-| Partition utilization | 53% | 50.2% placed, 52.3% after the clock tree and hold repair | `make check-floorplan`, runs/search_partition_cts.rst |
-| Top channels | at most 12 um | 12 um spine and margins, 4 um gaps by construction; the first global route still overflows (37,567) | runs/armyworm_me_floorplan.rst, runs/armyworm_me_groute.rst |
-| SLVT share | at most 28% a level | partition 20.2% placed, top 25.2% synthesized | runs/ |
-| Clock skew through the hierarchy | 100 ps | partition registers 244 to 310 ps at SS (66 ps), SRAMs 18 to 20 ps after their mean; the top has no tree yet | runs/search_partition_cts.rst |
-| Static IR at the virus power | partition 0.4%, top 2.0% | top early run 0.49% with the partition current spread along its straps, 3.31% with the abstract as written; partition not run | runs/armyworm_me_ir_early.rst |
+| Port budgets | fetch 380, source 300, results 335, AXI4-Lite 840 ps | in the SDC through `at_mean_arrival`, met at placement | runs/armyworm_me_srcport.rst |
+| Partition utilization | 53% | 52.3% after the clock tree and hold repair | `make check-floorplan`, runs/search_partition_cts.rst |
+| Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`); the spine's global route overflows by 31,086 | runs/armyworm_me_groute.rst |
+| SLVT share | at most 28% a level | partition 17.4%, top 18.7% after their clock trees (`make check-slvt`) | scripts/check_slvt.tcl |
+| Clock skew through the hierarchy | 100 ps | top tree 73.6 ps nominal at SS, 82.9 ps at FF, against the partition model (`5f64ec1`); 152.9 ps in a trial of the flat check on clock-tree databases; the tree misses on the newest placement | runs/armyworm_me_cts.rst |
+| Static IR at the virus power | partition 0.4%, top 2.0% | top early run 0.40% at the partitions and 0.60% at the worst cell, with the partition current spread along its straps (`d9a40a9`); partition not run | runs/armyworm_me_ir_early.rst |
 | Search of one block, two references | 4,800 cycles | 4,335 cycles (`FIGURE search_cycles`) | partition bench, `test=virus` |
 | Block rate | one per 600 cycles | 389 cycles a block (`FIGURE cycles_per_block`) | top bench, `test=virus` |
 | Partition size | about 25,000 cells | 24,457 synthesized at CANDIDATES 6 (29,070 at 8) | runs/search_partition_place.rst |
@@ -43,16 +43,15 @@ What is closed: the specification (`doc/`), the reference model, the full
 RTL, both self-checking benches (6 runs at the partition, 11 at the top, all
 passing, with line and branch coverage and mutants passing at both levels),
 constraints by mode, synthesis, floorplan, power grid, scan stitching,
-placement and clock tree of the partition, the top's L floorplan, grid,
-scan stitching, placement, global route and early IR run, and the project's own floorplan,
-scan-shift and four-state reset checks.
+placement and clock tree of both levels, the top's global route and early IR
+run, and the project's own checks: floorplan and scan targets, scan shift,
+four-state reset, SLVT share and channel widths.
 
-What is open: the partition's routing and GDS, the top's setup at placement
-(-76.4 ps, which needs the source port's handshake registered at its pins in
-the RTL), the top's clock tree and routing, the spine's remaining global-route
-overflow, the full sign-off at both levels, flat timing and skew through the
-hierarchy, the partition's IR run, and the hand-off views. The open items
-stand in `signoff/pending`.
+What is open: the partition's routing, GDS and hand-off views, and its IR
+run; the top's spine overflow (review finding R1), which blocks its detailed
+routing; the top's clock tree on the newest placement; the full sign-off at
+both levels; flat timing and skew through the hierarchy on routed views; and
+`make handoff`. The open items stand in `signoff/pending`.
 
 ## Building and testing
 
