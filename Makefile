@@ -45,10 +45,10 @@ partition-synth:
 	  python3 scripts/flow_cells.py $(PARTITION)/synth.v search_partition $(SLOW_LIBS) | tee $(PARTITION)/synth_cells.txt && \
 	  $(REDO) write $(PARTITION)/synth.stamp $(SETTINGS) $(SYNTH_INPUTS); }
 
-# One own stage: $(call stage,NAME,INPUTS). The script is flow/search_partition/NAME.tcl,
-# the database build/search_partition/NAME.odb.
+# One own stage: $(call stage,NAME,INPUTS[,OTHER OUTPUTS]). The script is
+# flow/search_partition/NAME.tcl, the database build/search_partition/NAME.odb.
 define stage
-	@$(REDO) check $(PARTITION)/$(1).stamp --output $(PARTITION)/$(1).odb $(SETTINGS) $(2) || { \
+	@$(REDO) check $(PARTITION)/$(1).stamp --output $(PARTITION)/$(1).odb $(addprefix --output ,$(3)) $(SETTINGS) $(2) || { \
 	  $(OPENROAD) flow/search_partition/$(1).tcl 2>&1 | tee $(PARTITION)/$(1).log && \
 	  $(REDO) write $(PARTITION)/$(1).stamp $(SETTINGS) $(2); }
 endef
@@ -68,19 +68,27 @@ partition-scan: partition-pdn
 partition-place: partition-scan
 	$(call stage,place,$(PARTITION)/scan.stamp flow/search_partition/place.tcl $(COMMON) $(PARTITION_SDC) $(PARTITION_SCAN_SDC))
 
-# Clock tree, run by hand for now. The abstract takes its database once it
-# exists, but doesn't wait for it.
-.PHONY: partition-cts
+# Clock tree, routing and the final database, built on request. The abstract
+# takes the latest database that exists, but doesn't wait for it.
+.PHONY: partition-cts partition-route partition-final
 partition-cts: partition-place
 	$(call stage,cts,$(PARTITION)/place.stamp flow/search_partition/cts.tcl $(COMMON) $(PARTITION_SDC) $(PARTITION_SCAN_SDC))
 
-# Abstract for the top, from the latest partition database: LEF and one
+partition-route: partition-cts
+	$(call stage,route,$(PARTITION)/cts.stamp flow/search_partition/route.tcl $(COMMON) $(PARTITION_SDC) $(PARTITION_SCAN_SDC))
+
+# Filled database, GDS, netlist and parasitics
+PARTITION_FINAL := $(addprefix $(PARTITION)/,final.gds final.v final.SS.spef final.FF.spef)
+partition-final: partition-route
+	$(call stage,final,$(PARTITION)/route.stamp flow/search_partition/final.tcl $(COMMON) $(PARTITION_SDC) $(PARTITION_SCAN_SDC),$(PARTITION_FINAL))
+
+# Abstract for the top, from the latest partition database: LEF, SDC and one
 # Liberty model per corner, each corner in a session of its own.
 PARTITION_STAGES := place cts route final
 .PHONY: partition-abstract
 partition-abstract: partition-place
 	@inputs="$(wildcard $(foreach name,$(PARTITION_STAGES),$(PARTITION)/$(name).stamp)) flow/search_partition/abstract.tcl $(COMMON) $(PARTITION_SDC) $(PARTITION_SCAN_SDC)"; \
-	outputs="--output $(PARTITION)/search_partition.lef $(foreach corner,SS TT FF,--output $(PARTITION)/search_partition_$(corner).lib)"; \
+	outputs="--output $(PARTITION)/search_partition.lef --output $(PARTITION)/search_partition.sdc $(foreach corner,SS TT FF,--output $(PARTITION)/search_partition_$(corner).lib)"; \
 	$(REDO) check $(PARTITION)/abstract.stamp $$outputs $(SETTINGS) $$inputs || { \
 	  for corner in SS TT FF; do \
 	    FLOW_CORNERS=$$corner $(OPENROAD) flow/search_partition/abstract.tcl 2>&1 | tee $(PARTITION)/abstract_$$corner.log || exit 1; \
@@ -108,6 +116,12 @@ include flow/top.mk
 ci:
 	bash scripts/ci.sh
 
+# Every level as far as its flow goes, the sign-off command at each level, and
+# the project's own checks. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
+
 # The project's own checks
 .PHONY: check-floorplan check-reset-x check-scan-shift
 check-floorplan: partition-place
@@ -119,6 +133,8 @@ check-reset-x:
 
 check-scan-shift: partition-place
 	bash scripts/check_scan_shift.sh search_partition $(PARTITION)/place.odb $(PARTITION)/scan_chains.txt
+
+include flow/checks.mk
 
 .PHONY: clean
 clean:

@@ -93,3 +93,10 @@ name = "lost_reset"
 patch = "tests/faults/reset_x_lost_reset.patch"
 command = "bash scripts/check_reset_x.sh"
 says = "RESET XCHECK FAIL"
+
+[[fault]]
+name = "moved_partition"
+build = "openroad -exit -no_init tests/faults/channels_moved_partition.tcl"
+command = "make check-channels"
+says = "CHANNEL CHECK FAIL"
+needs = ["build/armyworm_me/cts.odb"]

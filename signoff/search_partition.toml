@@ -60,3 +60,10 @@ build = "openroad -exit -no_init tests/faults/scan_broken_chain.tcl"
 command = "make check-scan-shift"
 says = "SCAN SHIFT FAIL"
 needs = ["build/search_partition/place.odb"]
+
+[[fault]]
+name = "swapped_slvt"
+build = "openroad -exit -no_init tests/faults/slvt_swapped_cells.tcl"
+command = "make check-slvt-search_partition"
+says = "SLVT CHECK FAIL"
+needs = ["build/search_partition/final.odb"]

@@ -1,5 +1,5 @@
-# Search partition abstract for the top: LEF, and the Liberty model of the
-# one corner that this session loads (FLOW_CORNERS). With several corners
+# Search partition abstract for the top: LEF, SDC, and the Liberty model of
+# the one corner that this session loads (FLOW_CORNERS). With several corners
 # loaded, every model would get the slow corner's clock-to-output.
 
 source flow/common/libraries.tcl
@@ -12,23 +12,59 @@ foreach stage {final route cts place} {
 }
 read_db build/search_partition/$stage.odb
 source flow/common/cells.tcl
-read_sdc constraints/search_partition.func.sdc
-read_sdc constraints/search_partition.scan.sdc
-
-# The model would count the clock port's driver into every arc, and the top
-# drives the pin with its own tree
-set_drive 0 [get_ports clk]
 
 set corner [lindex $corners 0]
+puts "abstract from $stage.odb at $corner"
+
+# Extracted wires where the final stage wrote them. The kit has one set of
+# extraction rules, so the typical model takes the slow corner's file.
 set parasitics build/search_partition/$stage.$corner.spef
+if {$corner eq "TT"} {
+  set parasitics build/search_partition/$stage.SS.spef
+}
 if {[file exists $parasitics]} {
   read_spef $parasitics
+} elseif {$stage eq "final"} {
+  error "$parasitics is missing"
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+
+# The model would count the clock port's driving cell into every arc (about
+# 22 ps at SS), and the top drives the pin with its own tree. OpenSTA can't
+# take a driving cell off again (set_drive 0 leaves it in place), so clk is
+# kept out of set_driving_cell while the constraints are read.
+rename ::set_driving_cell ::sdc_set_driving_cell
+proc ::set_driving_cell {args} {
+  set ports {}
+  foreach port [lindex $args end] {
+    if {[get_full_name $port] ne "clk"} {
+      lappend ports $port
+    }
+  }
+  ::sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+}
+
+if {$stage ne "place"} {
+  set ::clock_tree_built 1
+}
+read_sdc constraints/search_partition.func.sdc
+read_sdc constraints/search_partition.scan.sdc
 if {$stage ne "place"} {
   set_propagated_clock [all_clocks]
 }
+
+rename ::set_driving_cell {}
+rename ::sdc_set_driving_cell ::set_driving_cell
+
+# Constraints for the hand-off, as the views see them
+if {$corner eq "SS"} {
+  write_sdc -no_timestamp build/search_partition/search_partition.sdc
+}
+
+report_worst_slack -max
+report_worst_slack -min
 
 write_timing_model -library_name search_partition_$corner -cell_name search_partition build/search_partition/search_partition_$corner.lib
 if {$corner eq "SS"} {
