@@ -161,3 +161,12 @@ so their figures are estimates.
      - 31,086
      - not run
      - 25,417 top cells, 6,391 flops
+   * - ``search_partition_route``
+     - partition
+     - global route and repair; detailed route stopped in pass 3
+     - +8.4 ps (global route)
+     - 0
+     - +17.7 ps SS, +9.9 ps FF
+     - 0
+     - 1,665 after pass 2
+     - 26.2% of routing capacity
