@@ -70,9 +70,11 @@ placed partition and the synthesized top.
 |---|---|
 | `make partition-place` | partition synthesis, floorplan, grid, scan, placement |
 | `make partition-cts` | the partition's clock tree with setup and hold repair |
-| `make partition-abstract` | the partition's LEF and Liberty at SS, TT and FF, from its latest database |
-| `make top-place`, `make top-groute`, `make top-ir-early` | the top's floorplan, grid, placement, global route and early IR run |
-| `make check-floorplan`, `make check-scan-shift`, `make check-reset-x` | the project's own checks |
+| `make partition-route`, `make partition-final` | routing with repair, then fill, GDS, netlist and parasitics |
+| `make partition-abstract` | the partition's LEF, SDC and Liberty at SS, TT and FF, from its latest database |
+| `make top-place`, `make top-cts`, `make top-groute`, `make top-ir-early` | the top's floorplan, grid, scan, placement, clock tree, global route and early IR run |
+| `make check-floorplan`, `make check-scan-shift`, `make check-reset-x`, `make check-slvt`, `make check-channels`, `make check-flat-timing`, `make check-skew` | the project's own checks |
+| `make signoff` | every level as far as its flow goes, `signoff run` at each level, and the own checks |
 
 Every stage is redone when the content of its inputs changes. `build/` holds
 all results and is not committed.
