@@ -35,7 +35,10 @@ level and its ``+test`` name, with partition for the testbench
        overflowed, because the fill and result chains ran down the west
        column and back up the east one. With one spine stage per row the
        section carries 709 wires and the overflow fell from 115,042 to
-       37,567. It is not yet zero, so this finding stays open.
+       37,567. With each stage register placed at its partition pins it is
+       31,086. The three chains alone need about 490 of the spine's 561
+       router tracks, and M7 over the partitions can be reached only in the
+       4 um gaps, so this finding stays open.
    * - R2
      - Search points could fall outside the fetched window. With a 40-sample
        pan the zero vector lies at window x 72 (or -8), and its span reads
