@@ -131,3 +131,56 @@ the hierarchy is 148.9 ps nominal, hold repair stops at the buffer limit (RSZ-00
 is -23.4 ps on ``u_fetch/ar_address[*]``. The spine stage registers, now spread over the full height of each row,
 make the register tree deeper. Hanging them from each row's tap should give a shallower tree, and was not tried
 yet.
+
+Row trees on the newest placement
+---------------------------------
+
+On the placement of commit ``0eb1729`` the stock builder made one H-tree over the bounding box of every ``clk``
+sink, which is the whole L. Its branch points fell west of the spine, and the path to the south end of the spine
+ran about 360 um out and back. Arrivals spread from 387 ps at the corner to 719 ps at the pin stage, and the
+padding raised every branch to its latest sibling. Taking only the stage registers off that tree left the tail at
+686 ps, because the pin stage, the source queue and the fetch registers are far from the corner too. The placer had
+also left some stage clock gates up to 200 um from their registers.
+
+``cts.tcl`` now gives every ``clk`` register and clock gate outside the corner band to its nearest partition row
+(1,004 pins in 5 rows), moves each clock gate to the middle of its registers (12 moved), and builds one tree for each
+row under a BUFx12f feed, in the same call of the builder as the corner's tree. After the trunk is laid each feed
+hangs from its row's trunk buffer. The builder's own 174 delay buffers are removed, and the corner tree and each row
+tree are padded separately to the target. A feed that is still late with no padding left is moved one trunk buffer
+nearer the root. A second call of the builder with ``-clk_nets`` for the rows stopped with CTS-0056 and then
+CTS-0065, so the single call stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - Previous script, newest placement
+     - Row trees
+   * - Setup WNS / TNS
+     - -23.4 ps
+     - +5.9 ps / 0
+   * - Hold SS / FF
+     - repair stopped at RSZ-0060
+     - +10.2 ps / +2.8 ps
+   * - Skew through the hierarchy, nominal
+     - 148.9 ps
+     - 83.8 ps (81.8 ps at FF)
+   * - Partition clock pins
+     -
+     - 444.0 to 462.7 ps (FF 270.5 to 290.1 ps)
+   * - Top ``clk`` registers
+     - 87 ps late
+     - 657.3 to 741.1 ps, mean 694.0 ps
+   * - Tree cells
+     -
+     - 44 trunk, tap and feed buffers, 1,242 from the builder, 712 padding stages, 5,810 hold buffers
+   * - Run time, 6 threads
+     -
+     - 17 min
+
+This run was made on a copy of the placed database with the partition model then being rewritten, which gives an
+insertion of 203.9 to 282.2 ps at SS, so its figures are not directly comparable with the ones above. FF hold at
++2.8 ps lies inside the repair's 10 ps margin, and skew rose from 74.2 ps to 83.8 ps during repair for a reason not
+found. One hazard remains: the feed of the row at y 636 um moved up to the trunk's turn buffer and now has a 268 um
+clock wire without repeaters (79 um for the row at y 50 um). No clock slew miss was reported, but that wire needs a
+branch of its own with repeaters. The flat skew check, routing and sign-off were not run.

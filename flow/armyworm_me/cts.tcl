@@ -25,17 +25,6 @@ if {[llength $partition_pins] != 8} {
     error "expected 8 partition clock pins, found [llength $partition_pins]"
 }
 
-# Register trees of both clocks
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable
-
-# Each port net now drives the roots of its clock's register tree
-foreach clock {clk axil_clk} {
-    set port_net($clock) [[$block findBTerm $clock] getNet]
-    set roots($clock) [$port_net($clock) getITerms]
-    puts "$clock register tree roots: [lmap pin $roots($clock) {[$pin getInst] getName}]"
-}
-
 proc microns {value} {
     global dbu
     return [expr {$value / double($dbu)}]
@@ -127,6 +116,25 @@ set spine_x [expr {($west_edge + $east_edge) / 2}]
 set corner_y [expr {[microns [[$block getDieArea] yMax]] / 2}]
 puts [format "spine centre x %.2f um, inner corner y %.2f um" $spine_x $corner_y]
 
+foreach clock {clk axil_clk} {
+    set port_net($clock) [[$block findBTerm $clock] getNet]
+}
+
+# Spine registers
+# Registers and clock gates in the spine beside a row of partitions get a tree of their own, fed from that row's
+# trunk buffer. Left on the register tree, they stretch it over the whole L, and its branches to the far ends of
+# the spine came out up to 300 ps later than those in the corner.
+set south_top 0.0
+set north_bottom inf
+foreach pin $partition_pins {
+    set box [[$pin getInst] getBBox]
+    if {[microns [$box yMin]] < $corner_y} {
+        set south_top [expr {max($south_top, [microns [$box yMax]])}]
+    } else {
+        set north_bottom [expr {min($north_bottom, [microns [$box yMin]])}]
+    }
+}
+
 # Rows of partitions, by the y of their clock pins
 set rows {}
 foreach pin $partition_pins {
@@ -134,11 +142,106 @@ foreach pin $partition_pins {
     dict lappend rows [format %.2f [microns $y]] $pin
 }
 
+proc nearest_row {y} {
+    global rows
+    set nearest {}
+    foreach row [dict keys $rows] {
+        if {![llength $nearest] || abs($row - $y) < abs($nearest - $y)} {
+            set nearest $row
+        }
+    }
+    return $nearest
+}
+
+# A clock gate counts where its registers are. The placer left some stage gates up to 200 um from their
+# registers, near the logic of their enables, so such a gate is moved to the middle of its registers.
+set row_sinks {}
+set moved_gates 0
+foreach pin [$port_net(clk) getITerms] {
+    if {![$pin isInputSignal]} {
+        continue
+    }
+    set inst [$pin getInst]
+    lassign [$pin getAvgXY] found x y
+    set x [microns $x]
+    set y [microns $y]
+    set registers {}
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set registers [lmap sink [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$sink isInputSignal]} continue
+            set sink
+        }]
+    }
+    if {[llength $registers]} {
+        lassign [mean_location $registers] x y
+    }
+    if {$y >= $south_top && $y <= $north_bottom} {
+        continue
+    }
+    if {[llength $registers]} {
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        incr moved_gates
+    }
+    dict lappend row_sinks [nearest_row $y] $pin
+}
+
+# Each row's registers hang from a buffer of their own, on the port net until the trunk is laid, so that the
+# builder gives them a tree of their own too.
+set db [ord::get_db]
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set row_feeds {}
+dict for {row pins} $row_sinks {
+    set output [add_buffer $trunk_master clk_row_[dict size $row_feeds] $spine_x $row $port_net(clk)]
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $output
+    }
+    dict set row_feeds $row $output
+    puts "row at y $row um: [llength $pins] clock pins"
+}
+puts "$moved_gates clock gates moved to their registers"
+
+# Register trees of both clocks
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable
+
+# Delay buffers out
+# The builder delays its shorter trees to the row trees' latency, which is the trunk's job here, and left the
+# corner's tree over 100 ps later than the partitions' registers. The padding below balances the trees instead.
+set delay_buffers 0
+foreach inst [lmap inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set inst
+}] {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads [lmap pin [$output getITerms] {
+        if {![$pin isInputSignal]} continue
+        set pin
+    }]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    foreach pin $loads {
+        $pin connect $input
+    }
+    incr delay_buffers
+}
+puts "$delay_buffers delay buffers taken out"
+
+# Row feeds off the port net until the trunk is laid
+dict for {row net} $row_feeds {
+    [[[$net getFirstOutput] getInst] findITerm A] disconnect
+}
+
+# Each port net now drives the roots of its clock's register tree
+foreach clock {clk axil_clk} {
+    set roots($clock) [$port_net($clock) getITerms]
+    puts "$clock register tree roots: [lmap pin $roots($clock) {[$pin getInst] getName}]"
+}
+
 # clk trunk
 # From the west-edge pin east through slot 3 into the spine just north of the inner corner, then north and south
 # along the spine with a buffer at every row of partitions.
-set db [ord::get_db]
-set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set segment 45.0
 lassign [port_location clk] port_x port_y
 set slot3 [lay_trunk clk_trunk $port_net(clk) [list [list [expr {$port_x + 1.0}] $port_y] [list $spine_x $port_y]]]
@@ -172,6 +275,9 @@ foreach buffer [concat $south $north] {
         $pin connect $output
     }
     dict set taps $name [dict get $rows $key]
+    if {[dict exists $row_feeds $key]} {
+        [[[[dict get $row_feeds $key] getFirstOutput] getInst] findITerm A] connect $net
+    }
 }
 
 # Register tree feeds
@@ -437,11 +543,24 @@ proc register_arrivals {clock} {
     return $arrivals
 }
 
-foreach clock {clk axil_clk} {
+# Number and mean arrival of the registers below the net, without padding
+proc mean_below {net arrivals} {
+    global padding
+    set kept $padding
+    set result [balance_below $net $arrivals]
+    set padding $kept
+    return $result
+}
+
+set register_feeds [list clk $feed_stage(clk) axil_clk $feed_stage(axil_clk)]
+dict for {key net} $row_feeds {
+    lappend register_feeds clk $net
+}
+foreach {clock net} $register_feeds {
     foreach pass {1 2} {
         estimate_parasitics -placement
         set padding {}
-        balance_below $feed_stage($clock) [register_arrivals $clock]
+        balance_below $net [register_arrivals $clock]
         set stages 0
         dict for {pin count} $padding {
             for {set stage 0} {$stage < $count} {incr stage} {
@@ -449,7 +568,7 @@ foreach clock {clk axil_clk} {
             }
             incr stages $count
         }
-        puts "$clock register tree, pass $pass: $stages padding stages at [dict size $padding] branches"
+        puts "[$net getName] register tree, pass $pass: $stages padding stages at [dict size $padding] branches"
     }
 }
 
@@ -494,11 +613,40 @@ proc pad_feed {pin deficit} {
     return $stages
 }
 
-for {set round 0} {$round < 6} {incr round} {
+# A feed with no padding left to take out is moved one trunk buffer nearer the root. Its input wire is not
+# repeated afterwards, so a feed moved far up the trunk gets a long clock wire.
+proc hang_earlier {pin} {
+    set driver [[[$pin getNet] getFirstOutput] getInst]
+    if {![regexp {^clk_(trunk|south|north)_\d+$} [$driver getName]]} {
+        return 0
+    }
+    set input [[$driver findITerm A] getNet]
+    $pin disconnect
+    $pin connect $input
+    puts "[[$pin getInst] getName] now hangs from the input of [$driver getName]"
+    return 1
+}
+
+# The corner's tree and each row's tree are padded alone.
+set padding {}
+set clock_feeds [list $feed_stage(clk) {*}[dict values $row_feeds]]
+for {set round 0} {$round < 10} {incr round} {
     estimate_parasitics -placement
     set pin_mean [mean [lmap pin $partition_pins {arrival $pin clk}]]
-    set deficit [expr {$pin_mean + $internal_mid - [mean_clock_arrival clk SS]}]
-    if {![pad_feed $feed_pin(clk) $deficit]} {
+    set arrivals [register_arrivals clk]
+    set changed 0
+    foreach net $clock_feeds {
+        lassign [mean_below $net $arrivals] count average
+        set deficit [expr {$pin_mean + $internal_mid - $average}]
+        puts [format "%s: %d registers, mean %.1f ps, %.1f ps to the target" [$net getName] $count $average $deficit]
+        set feed_input [[[$net getFirstOutput] getInst] findITerm A]
+        if {[pad_feed $feed_input $deficit]} {
+            set changed 1
+        } elseif {$deficit < -$pad_delay / 2 && [hang_earlier $feed_input]} {
+            set changed 1
+        }
+    }
+    if {!$changed} {
         break
     }
 }
@@ -700,7 +848,7 @@ set counts {}
 foreach inst [$block getInsts] {
     regsub {^.*[^\\]/} [$inst getName] {} name
     switch -regexp $name {
-        {^(clk|axil_clk)_(trunk|south|north|tap)_\d+$} -
+        {^(clk|axil_clk)_(trunk|south|north|tap|row)_\d+$} -
         {^(clk|axil_clk)_registers$} { dict incr counts "trunk and taps" }
         {^clock_pad_} { dict incr counts "padding" }
         {^(clkbuf|clkload|delaybuf)} { dict incr counts "tree builder" }
