@@ -26,14 +26,14 @@ from the commits named in the table and in the records in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition after its clock tree +10.4 ps (`8583fbf`); top placed with its scan flops -14.5 ps, only on a test-mode bypass path (`0eb1729`); top after its clock tree +2.9 ps on the placement of `d193d27` (`5f64ec1`); all with placement parasitics | runs/search_partition_cts.rst, runs/armyworm_me_groute.rst, runs/armyworm_me_cts.rst |
-| Hold at SS and FF | 0 ps | partition +12.7 ps SS, +7.2 ps FF; top +7.8 ps SS, +7.3 ps FF (same runs) | runs/search_partition_cts.rst, runs/armyworm_me_cts.rst |
+| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition after its clock tree +10.4 ps (`8583fbf`); top placed with its scan flops -14.5 ps, only on a test-mode bypass path (`0eb1729`); top after its clock tree +5.9 ps (`aba8bdb`); all with placement parasitics | runs/search_partition_cts.rst, runs/armyworm_me_groute.rst, runs/armyworm_me_cts.rst |
+| Hold at SS and FF | 0 ps | partition +12.7 ps SS, +7.2 ps FF; top +10.2 ps SS, +2.8 ps FF (same runs) | runs/search_partition_cts.rst, runs/armyworm_me_cts.rst |
 | Uncertainty | 25 ps setup, 8 ps hold | in the SDCs of both modes | constraints/ |
 | Port budgets | fetch 380, source 300, results 335, AXI4-Lite 840 ps | in the SDC through `at_mean_arrival`, met at placement | runs/armyworm_me_srcport.rst |
 | Partition utilization | 53% | 52.3% after the clock tree and hold repair | `make check-floorplan`, runs/search_partition_cts.rst |
 | Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`); the spine's global route overflows by 31,086 | runs/armyworm_me_groute.rst |
 | SLVT share | at most 28% a level | partition 17.4%, top 18.7% after their clock trees (`make check-slvt`) | scripts/check_slvt.tcl |
-| Clock skew through the hierarchy | 100 ps | top tree 73.6 ps nominal at SS, 82.9 ps at FF, against the partition model (`5f64ec1`); 152.9 ps in a trial of the flat check on clock-tree databases; the tree misses on the newest placement | runs/armyworm_me_cts.rst |
+| Clock skew through the hierarchy | 100 ps | top tree 83.8 ps nominal at SS, 81.8 ps at FF, against the partition model (`aba8bdb`); 152.9 ps in a trial of the flat check on the earlier clock-tree databases | runs/armyworm_me_cts.rst |
 | Static IR at the virus power | partition 0.4%, top 2.0% | top early run 0.40% at the partitions and 0.60% at the worst cell, with the partition current spread along its straps (`d9a40a9`); partition not run | runs/armyworm_me_ir_early.rst |
 | Search of one block, two references | 4,800 cycles | 4,335 cycles (`FIGURE search_cycles`) | partition bench, `test=virus` |
 | Block rate | one per 600 cycles | 389 cycles a block (`FIGURE cycles_per_block`) | top bench, `test=virus` |
@@ -49,7 +49,7 @@ four-state reset, SLVT share and channel widths.
 
 What is open: the partition's routing, GDS and hand-off views, and its IR
 run; the top's spine overflow (review finding R1), which blocks its detailed
-routing; the top's clock tree on the newest placement; the full sign-off at
+routing; a 268 um clock feed without repeaters in the top's tree; the full sign-off at
 both levels; flat timing and skew through the hierarchy on routed views; and
 `make handoff`. The open items stand in `signoff/pending`.
 
