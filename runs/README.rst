@@ -170,3 +170,12 @@ so their figures are estimates.
      - 0
      - 1,665 after pass 2
      - 26.2% of routing capacity
+   * - ``armyworm_me_cts``
+     - top
+     - clock tree at SS and FF, row trees, placement of ``0eb1729`` (``aba8bdb``)
+     - +5.9 ps
+     - 0
+     - +10.2 ps SS, +2.8 ps FF
+     -
+     - not run
+     - 1,998 tree cells, 5,810 hold buffers
