@@ -179,3 +179,12 @@ so their figures are estimates.
      -
      - not run
      - 1,998 tree cells, 5,810 hold buffers
+   * - ``search_partition_route``
+     - partition
+     - routed, filled, GDS and extracted views (``4bce1b9``)
+     - -5.4 ps (extracted, SS)
+     - -39.8 ps
+     - +16.5 ps SS, +2.8 ps FF
+     - 0
+     - 0 (router)
+     - 30,144 cells, 52.5% utilization

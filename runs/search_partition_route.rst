@@ -99,3 +99,45 @@ The kit has one extraction rules file for every corner, so ``final.SS.spef`` and
 same extraction and no TT file is written. ``final.tcl`` ran only as a trial on the clock-tree database (fill,
 DEF, netlist and GDS worked; extraction needs a routed database). The partition's sign-off run, its IR run and the
 routed layout picture wait for the routed database.
+
+Second run, to GDS
+------------------
+
+``make partition-route`` ran again from the clock-tree database with the scripts of commit ``4bce1b9`` and
+finished detailed routing with no violation after 62 minutes on 8 threads. ``make partition-final`` then filled,
+streamed ``final.gds`` and extracted, and ``make partition-abstract`` wrote the views from the final database::
+
+    [INFO DRT-0198] Complete detail routing.
+    [INFO ANT-0002] Found 0 net violations.
+    unrouted nets 0
+    utilization 52.5% (11592 of 22082 um2)
+    cells 30144
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, extracted parasitics
+     - SS
+     - TT
+     - FF
+   * - Setup WNS, one corner a session (abstract)
+     - -5.4 ps
+     - +107.2 ps
+     - +154.1 ps
+   * - Hold WNS, one corner a session (abstract)
+     - +16.5 ps
+     - +9.1 ps
+     - +2.8 ps
+   * - Setup / hold, SS and FF in one session (``final.tcl``)
+     - -11.7 ps (TNS -39.8 ps) / +13.0 ps
+     -
+     - +153.2 ps / +1.3 ps
+
+Wire length is 281,040 um (M2 47,759, M3 77,625, M4 69,603, M5 39,995, M6 46,055). Cells are 21.5% LVT, 61.1%
+RVT and 17.5% SLVT. Setup misses by 5.4 ps at SS after extraction, against +8.4 ps at global route, and 57 pins
+exceed the 320 ps slew limit at SS, the worst by 50 ps in the sequencer. Both need an ECO on the routed database,
+which has not been written. The SRAMs have a typical Liberty view only, so every figure on their paths is an
+estimate. ``signoff run`` on the partition was started on this database but its result had not landed.
+
+.. image:: search_partition_route.png
+   :width: 400

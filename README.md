@@ -18,9 +18,10 @@ cells coloured by unit (runs/search_partition_place.rst).*
 
 The design is **not signed off**. Both levels are synthesized at full size
 (8 partitions, 72 SRAMs), placed within 5% of the clock period at SS with their
-scan flops, and given clock trees. The partition is being taken through
-routing to GDS, the top is globally routed but overflows in its spine, and
-the full `signoff run` has not been made at either level, so no figure below
+scan flops, and given clock trees. The partition is routed to GDS with
+its views (setup -5.4 ps at SS after extraction), the top is globally routed
+but overflows in its spine, and the full `signoff run` has not landed at
+either level, so no figure below
 is a sign-off figure. The RTL is frozen at commit `0eb1729`. Figures come
 from the commits named in the table and in the records in `runs/`.
 
@@ -47,8 +48,8 @@ placement and clock tree of both levels, the top's global route and early IR
 run, and the project's own checks: floorplan and scan targets, scan shift,
 four-state reset, SLVT share and channel widths.
 
-What is open: the partition's routing, GDS and hand-off views, and its IR
-run; the top's spine overflow (review finding R1), which blocks its detailed
+What is open: the partition's last 5.4 ps of setup and 57 slew misses after
+extraction (an ECO), its sign-off and IR runs; the top's spine overflow (review finding R1), which blocks its detailed
 routing; a 268 um clock feed without repeaters in the top's tree; the full sign-off at
 both levels; flat timing and skew through the hierarchy on routed views; and
 `make handoff`. The open items stand in `signoff/pending`.
