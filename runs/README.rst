@@ -188,3 +188,12 @@ so their figures are estimates.
      - 0
      - 0 (router)
      - 30,144 cells, 52.5% utilization
+   * - ``search_partition_signoff``
+     - partition
+     - first whole sign-off run, stopped before DRC (``91e1528``)
+     - -11.7 ps (SS)
+     - -39.8 ps
+     - met
+     - 0
+     - not reached
+     - IR 0.92% VDD, 0.73% VSS

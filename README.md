@@ -20,8 +20,9 @@ The design is **not signed off**. Both levels are synthesized at full size
 (8 partitions, 72 SRAMs), placed within 5% of the clock period at SS with their
 scan flops, and given clock trees. The partition is routed to GDS with
 its views (setup -5.4 ps at SS after extraction), the top is globally routed
-but overflows in its spine, and the full `signoff run` has not landed at
-either level, so no figure below
+but overflows in its spine, and the partition's first whole `signoff run` passed 21
+checks before the session ended, with setup, slew and IR misses
+(runs/search_partition_signoff.rst), so no figure below
 is a sign-off figure. The RTL is frozen at commit `0eb1729`. Figures come
 from the commits named in the table and in the records in `runs/`.
 
@@ -35,7 +36,7 @@ from the commits named in the table and in the records in `runs/`.
 | Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`); the spine's global route overflows by 31,086 | runs/armyworm_me_groute.rst |
 | SLVT share | at most 28% a level | partition 17.4%, top 18.7% after their clock trees (`make check-slvt`) | scripts/check_slvt.tcl |
 | Clock skew through the hierarchy | 100 ps | top tree 83.8 ps nominal at SS, 81.8 ps at FF, against the partition model (`aba8bdb`); 152.9 ps in a trial of the flat check on the earlier clock-tree databases | runs/armyworm_me_cts.rst |
-| Static IR at the virus power | partition 0.4%, top 2.0% | top early run 0.40% at the partitions and 0.60% at the worst cell, with the partition current spread along its straps (`d9a40a9`); partition not run | runs/armyworm_me_ir_early.rst |
+| Static IR at the virus power | partition 0.4%, top 2.0% | partition 0.92% VDD and 0.73% VSS in its first sign-off run (`91e1528`, over); top early run 0.40% at the partitions and 0.60% at the worst cell (`d9a40a9`) | runs/armyworm_me_ir_early.rst |
 | Search of one block, two references | 4,800 cycles | 4,335 cycles (`FIGURE search_cycles`) | partition bench, `test=virus` |
 | Block rate | one per 600 cycles | 389 cycles a block (`FIGURE cycles_per_block`) | top bench, `test=virus` |
 | Partition size | about 25,000 cells | 24,457 synthesized at CANDIDATES 6 (29,070 at 8) | runs/search_partition_place.rst |
