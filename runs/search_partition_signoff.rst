@@ -21,6 +21,6 @@ Misses::
     fail constant_output: 1 constant outputs not listed under [[allow]] what = "constant_output": res_data[63]
 
 The setup and slew misses need an ECO stage on the routed database. The IR run feeds the grid from its 21 M6 pin
-shapes, and the worst drop sits at the SRAM clock buffers in the middle of the window SRAM columns, where the SAD
-array meets the banks. Local straps there, as the requirements allow, were not tried. DRC, faults, record and the
+shapes, and the worst drop sits at ``clkbuf_sram_3``, one of the buffers of the SRAM clock branch. Local straps
+and spread clock buffers there, as the requirements allow, were not tried. DRC, faults, record and the
 top's run were not reached.
