@@ -277,7 +277,10 @@ kit's SRAM pins lie on one edge, so each SRAM is mirrored to face its pins
 east into a routing channel, which also takes the hold buffers on the SRAM
 inputs. East of the columns lie the aligner, then the SAD array with the
 source SRAM beside it, then cost-select and the sequencer near the port edge.
-The partition routes on M1 to M6 and has its supply pins on M6.
+The partition routes on M1 to M6 and has its supply pins on M6. Over a band
+30 um wide along its port edge it leaves M6 to its supply straps, so that the
+top can jog from the spine onto its M7 buses anywhere along the partition's
+height (``runs/armyworm_me_groute.rst``, section M6 over the port bands).
 
 The outline is sized from the first synthesis and frozen at RTL freeze. Its
 first estimate:
@@ -376,7 +379,8 @@ row's west and east partitions (rows 0 to 2 hold partitions 0 and 5, 1 and
 registers, through the same row stages. The result chain runs along the
 spine, one stage a row, to the collector and leaves on the notch edge just above the inner
 corner. AXI4-Lite is registered at the south edge and brought up to slot 3.
-Horizontal top wiring stays in slot 3 and the margins.
+Horizontal top wiring stays in slot 3 and the margins, apart from the jogs
+onto the bands, which run on M6 over each partition's port band.
 
 Vertical top wiring uses M3, M5 and M7 in the spine, and M7 over a band about
 30 um wide along each partition's port edge, where the partitions stop at M6.
@@ -463,8 +467,9 @@ Power
      - Grid
      - IR budget at the virus power
    * - Partition
-     - M1 and M2 rails, M5 and M6 straps, denser over the SRAM columns and
-       the SAD array. Supply pins on M6.
+     - M1 and M2 rails, M5 and M6 straps, M5 twice as dense from the SRAM
+       columns to 20 um past the source SRAM, and an M5 pair at each row end
+       beside a macro. Supply pins on M6.
      - 0.4%, from its M6 pins to the cells
    * - Top
      - M7 straps, M8 and M9 straps fed by VDD and VSS bumps. The partitions'
