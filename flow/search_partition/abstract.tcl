@@ -5,7 +5,7 @@
 source flow/common/libraries.tcl
 
 # Latest database of the partition
-foreach stage {final route cts place} {
+foreach stage {final eco route cts place} {
   if {[file exists build/search_partition/$stage.odb]} {
     break
   }
@@ -67,6 +67,56 @@ report_worst_slack -max
 report_worst_slack -min
 
 write_timing_model -library_name search_partition_$corner -cell_name search_partition build/search_partition/search_partition_$corner.lib
+# The LEF blocks M1 to M6 over the whole partition, except M6 over the port
+# band, which the routing stage kept free of signal wires for the top's jogs
+# onto its M7 buses. The band is first checked in a LEF of the real signal
+# shapes.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers build/search_partition/search_partition.lef
+  source flow/search_partition/outline.tcl
+  set lef build/search_partition/search_partition.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  # Signal shapes only: the supply straps come off in this session's copy
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+      }
+    }
+  }
+  write_abstract_lef build/search_partition/search_partition_shapes.lef
+  set die [[ord::get_db_block] getDieArea]
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  set band_west [expr {([$die xMax] - round($port_band * $microns)) / double($microns)}]
+
+  set stream [open build/search_partition/search_partition_shapes.lef]
+  set shapes [read $stream]
+  close $stream
+  set obstructions [string range $shapes [string first "  OBS" $shapes] end]
+  set layer ""
+  set in_band 0
+  foreach line [split $obstructions "\n"] {
+    if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+      continue
+    }
+    if {$layer eq "M6" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2] && $x2 > $band_west} {
+      incr in_band
+    }
+  }
+  if {$in_band} {
+    error "$in_band M6 shapes of the partition lie in the port band (x > $band_west um)"
+  }
+
+  set stream [open $lef]
+  set text [read $stream]
+  close $stream
+  set pattern {(LAYER M6 ;\s*RECT\s+)(\S+)(\s+\S+\s+)(\S+)(\s+\S+\s*;)}
+  if {[regexp -all $pattern $text] != 1} {
+    error "expected one M6 obstruction in $lef"
+  }
+  regexp $pattern $text -> head left middle right tail
+  regsub $pattern $text "\\1\\2\\3[format %.3f $band_west]\\5" text
+  set stream [open $lef w]
+  puts -nonewline $stream $text
+  close $stream
+  puts "M6 obstruction ends at $band_west um, [expr {$right - $band_west}] um short of the port edge"
 }

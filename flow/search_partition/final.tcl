@@ -2,7 +2,7 @@
 
 set ::env(FLOW_CORNERS) {SS FF}
 source flow/common/libraries.tcl
-read_db build/search_partition/route.odb
+read_db build/search_partition/eco.odb
 source flow/common/cells.tcl
 
 set block [ord::get_db_block]
@@ -30,6 +30,13 @@ foreach inst [$block getInsts] {
 }
 if {$floating} {
   error "$floating supply pins are on no net"
+}
+
+# The port band's M6 blockage was for the partition's router only
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+    odb::dbObstruction_destroy $obstruction
+  }
 }
 
 # Database and DEF first, as extraction drops the router's patches

@@ -4,3 +4,8 @@
 set core_width 198.990
 set core_height 110.97
 set core_margin 1.08
+
+# Port band: along the east edge the top runs its vertical buses on M7 and
+# reaches them by M6 jogs, so the partition keeps its M6 there to the supply
+# straps. The band is as wide as the top's strap-free M7 band.
+set port_band 30.0

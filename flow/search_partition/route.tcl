@@ -17,17 +17,15 @@ set ::clock_tree_built 1
 read_sdc constraints/search_partition.func.sdc
 read_sdc constraints/search_partition.scan.sdc
 set_propagated_clock [all_clocks]
+source flow/search_partition/repair.tcl
 
-proc report_timing_summary {title} {
-  global corners
-  puts "timing $title"
-  report_worst_slack -max
-  report_tns
-  foreach corner $corners {
-    puts "hold at $corner"
-    report_checks -path_delay min -scenes $corner -format slack_only
-  }
-}
+# M6 over the port band belongs to the top's jogs onto its M7 buses, so no
+# signal of the partition runs there. The blockage stays in the database
+# through the ECO stage and comes off in the final stage.
+source flow/search_partition/outline.tcl
+set die [$block getDieArea]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+  [expr {[$die xMax] - round($port_band * $microns)}] [$die yMin] [$die xMax] [$die yMax]
 
 # M7 and above belong to the top. Clocks stay on M4 to M6, whose resistance
 # is about half that of M2 and M3.
@@ -49,41 +47,10 @@ global_route -congestion_report_file build/search_partition/route_congestion.rpt
 estimate_parasitics -global_routing
 report_timing_summary "at global route, before repair"
 
-# Cells and their masters before a repair
-proc master_names {} {
-  global block
-  set names {}
-  foreach inst [$block getInsts] {
-    dict set names $inst [[$inst getMaster] getName]
-  }
-  return $names
-}
-
-# Legalize only what the repair added or resized, and route its nets. When
-# every cell could move, the incremental global route took the moved cells'
-# nets onto other layers, after repair had judged them. A port net from
-# fill_data went from 44 ps of wire delay to 13, and hold at FF from +10 ps
-# to -11 ps.
-proc legalize {before} {
-  global block
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before $inst] && [dict get $before $inst] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-    }
-  }
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Slew, capacitance and fanout on the routed wires
+# Slew, capacitance and fanout on the routed wires, with a margin: after
+# extraction 57 pins of the first routed partition were over the slew limit
 set before [master_names]
-repair_design
+repair_design -slew_margin 10
 legalize $before
 
 # Setup, then hold, with the same margins as at the clock tree
@@ -115,58 +82,10 @@ detailed_route \
 
 check_antennas -report_file build/search_partition/route_antennas.rpt
 
-# Every supply pin on its net, repair buffers too
-global_connect
-set floating 0
-foreach inst [$block getInsts] {
-  foreach pin [$inst getITerms] {
-    if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
-      incr floating
-    }
-  }
-}
-if {$floating} {
-  error "$floating supply pins are on no net"
-}
-
-# Nets that the router left open
-set open 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
-    incr open
-  }
-}
-puts "unrouted nets $open"
+check_supplies
+report_open_nets
 report_wire_length -summary -detailed_route
-
-# Utilization: standard cells with taps, plus macros, over the core
-set core [$block getCoreArea]
-set used 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-}
-set core_area [expr {double([$core dx]) * [$core dy]}]
-puts [format "utilization %.1f%% (%.0f of %.0f um2)" [expr {100.0 * $used / $core_area}] [expr {$used / $microns / $microns}] [expr {$core_area / $microns / $microns}]]
-
-# Cells and threshold mix, taps aside
-set cells 0
-set flavours [dict create L 0 R 0 SL 0]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
-    continue
-  }
-  regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour
-  dict incr flavours $flavour
-  incr cells
-}
-puts "cells $cells"
-dict for {flavour count} $flavours {
-  puts [format "cells %s %d (%.1f%%)" $flavour $count [expr {100.0 * $count / $cells}]]
-}
+report_utilization
+report_cell_mix
 
 write_db build/search_partition/route.odb

@@ -1,0 +1,113 @@
+# Search partition: procedures that the routing and ECO stages share. The
+# caller has loaded the database and its corners and set ::block.
+
+proc report_timing_summary {title} {
+  global corners
+  puts "timing $title"
+  report_worst_slack -max
+  report_tns
+  foreach corner $corners {
+    puts "hold at $corner"
+    report_checks -path_delay min -scenes $corner -format slack_only
+  }
+}
+
+# Cells and their masters before a repair
+proc master_names {} {
+  global block
+  set names {}
+  foreach inst [$block getInsts] {
+    dict set names $inst [[$inst getMaster] getName]
+  }
+  return $names
+}
+
+# Legalize only what the repair added or resized, and route its nets. When
+# every cell could move, the incremental global route took the moved cells'
+# nets onto other layers, after repair had judged them. A port net from
+# fill_data went from 44 ps of wire delay to 13, and hold at FF from +10 ps
+# to -11 ps.
+proc legalize {before} {
+  global block
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before $inst] && [dict get $before $inst] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Every supply pin on its net, repair buffers too
+proc check_supplies {} {
+  global block
+  global_connect
+  set floating 0
+  foreach inst [$block getInsts] {
+    foreach pin [$inst getITerms] {
+      if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+        incr floating
+      }
+    }
+  }
+  if {$floating} {
+    error "$floating supply pins are on no net"
+  }
+}
+
+# Nets that the router left open
+proc report_open_nets {} {
+  global block
+  set open 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+      incr open
+    }
+  }
+  puts "unrouted nets $open"
+  return $open
+}
+
+# Utilization: standard cells with taps, plus macros, over the core
+proc report_utilization {} {
+  global block
+  set microns [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set used 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  puts [format "utilization %.1f%% (%.0f of %.0f um2)" [expr {100.0 * $used / $core_area}] \
+    [expr {$used / $microns / $microns}] [expr {$core_area / $microns / $microns}]]
+}
+
+# Cells and threshold mix, taps aside
+proc report_cell_mix {} {
+  global block
+  set cells 0
+  set flavours [dict create L 0 R 0 SL 0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour
+    dict incr flavours $flavour
+    incr cells
+  }
+  puts "cells $cells"
+  dict for {flavour count} $flavours {
+    puts [format "cells %s %d (%.1f%%)" $flavour $count [expr {100.0 * $count / $cells}]]
+  }
+}
