@@ -75,19 +75,24 @@ partition-cts: partition-place
 	$(call stage,cts,$(PARTITION)/place.stamp flow/search_partition/cts.tcl $(COMMON) $(PARTITION_SDC) $(PARTITION_SCAN_SDC))
 
 partition-route: partition-cts
-	$(call stage,route,$(PARTITION)/cts.stamp flow/search_partition/route.tcl $(COMMON) $(PARTITION_SDC) $(PARTITION_SCAN_SDC))
+	$(call stage,route,$(PARTITION)/cts.stamp flow/search_partition/route.tcl flow/search_partition/repair.tcl flow/common/finish.tcl flow/search_partition/outline.tcl $(COMMON) $(PARTITION_SDC) $(PARTITION_SCAN_SDC))
+
+# One ECO round on the routed database, with extracted wires
+.PHONY: partition-eco
+partition-eco: partition-route
+	$(call stage,eco,$(PARTITION)/route.stamp flow/search_partition/eco.tcl flow/search_partition/repair.tcl flow/common/finish.tcl $(COMMON) $(PARTITION_SDC) $(PARTITION_SCAN_SDC))
 
 # Filled database, GDS, netlist and parasitics
 PARTITION_FINAL := $(addprefix $(PARTITION)/,final.gds final.v final.SS.spef final.FF.spef)
-partition-final: partition-route
-	$(call stage,final,$(PARTITION)/route.stamp flow/search_partition/final.tcl $(COMMON) $(PARTITION_SDC) $(PARTITION_SCAN_SDC),$(PARTITION_FINAL))
+partition-final: partition-eco
+	$(call stage,final,$(PARTITION)/eco.stamp flow/search_partition/final.tcl flow/common/finish.tcl $(COMMON) $(PARTITION_SDC) $(PARTITION_SCAN_SDC),$(PARTITION_FINAL))
 
 # Abstract for the top, from the latest partition database: LEF, SDC and one
 # Liberty model per corner, each corner in a session of its own.
-PARTITION_STAGES := place cts route final
+PARTITION_STAGES := place cts route eco final
 .PHONY: partition-abstract
 partition-abstract: partition-place
-	@inputs="$(wildcard $(foreach name,$(PARTITION_STAGES),$(PARTITION)/$(name).stamp)) flow/search_partition/abstract.tcl $(COMMON) $(PARTITION_SDC) $(PARTITION_SCAN_SDC)"; \
+	@inputs="$(wildcard $(foreach name,$(PARTITION_STAGES),$(PARTITION)/$(name).stamp)) flow/search_partition/abstract.tcl flow/search_partition/outline.tcl $(COMMON) $(PARTITION_SDC) $(PARTITION_SCAN_SDC)"; \
 	outputs="--output $(PARTITION)/search_partition.lef --output $(PARTITION)/search_partition.sdc $(foreach corner,SS TT FF,--output $(PARTITION)/search_partition_$(corner).lib)"; \
 	$(REDO) check $(PARTITION)/abstract.stamp $$outputs $(SETTINGS) $$inputs || { \
 	  for corner in SS TT FF; do \

@@ -1,6 +1,8 @@
 # Search partition: procedures that the routing and ECO stages share. The
 # caller has loaded the database and its corners and set ::block.
 
+source flow/common/finish.tcl
+
 proc report_timing_summary {title} {
   global corners
   puts "timing $title"
@@ -22,11 +24,10 @@ proc master_names {} {
   return $names
 }
 
-# Legalize only what the repair added or resized, and route its nets. When
-# every cell could move, the incremental global route took the moved cells'
-# nets onto other layers, after repair had judged them. A port net from
-# fill_data went from 44 ps of wire delay to 13, and hold at FF from +10 ps
-# to -11 ps.
+# Legalize only what the repair added or resized. When every cell could move,
+# the incremental global route took the moved cells' nets onto other layers,
+# after repair had judged them. A port net from fill_data went from 44 ps of
+# wire delay to 13, and hold at FF from +10 ps to -11 ps.
 proc legalize {before} {
   global block
   set held {}
@@ -36,45 +37,10 @@ proc legalize {before} {
       lappend held $inst
     }
   }
-  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-}
-
-# Every supply pin on its net, repair buffers too
-proc check_supplies {} {
-  global block
-  global_connect
-  set floating 0
-  foreach inst [$block getInsts] {
-    foreach pin [$inst getITerms] {
-      if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
-        incr floating
-      }
-    }
-  }
-  if {$floating} {
-    error "$floating supply pins are on no net"
-  }
-}
-
-# Nets that the router left open
-proc report_open_nets {} {
-  global block
-  set open 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-      continue
-    }
-    if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
-      incr open
-    }
-  }
-  puts "unrouted nets $open"
-  return $open
 }
 
 # Utilization: standard cells with taps, plus macros, over the core

@@ -41,28 +41,29 @@ set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4 0.3
 set_global_routing_layer_adjustment M5-M6 0.25
 
-pin_access
-global_route -congestion_report_file build/search_partition/route_congestion.rpt -verbose
-
-estimate_parasitics -global_routing
-report_timing_summary "at global route, before repair"
-
-# Slew, capacitance and fanout on the routed wires, with a margin: after
-# extraction 57 pins of the first routed partition were over the slew limit
+# Repairs ahead of the global route, at placement parasitics, and one global
+# route afterwards. Repaired at the global route's parasitics, each
+# legalization had to route the moved nets again: with the port band's M6
+# blocked, the incremental global route after the setup and hold repair ran
+# for over 45 minutes without ending, and a full global route after it left
+# the resizer without routes to the moved pins (EST-0026). Slew is repaired
+# with a 10% margin, since after extraction 57 pins of the first routed
+# partition were over the limit, and hold with 20 ps, since the global
+# route's parasitics read hold at FF 16 ps worse than the placement's (from
+# +7.2 to -8.9 ps). Setup misses that extraction shows are left to the ECO
+# stage.
 set before [master_names]
 repair_design -slew_margin 10
-legalize $before
-
-# Setup, then hold, with the same margins as at the clock tree
-estimate_parasitics -global_routing
-set before [master_names]
-repair_timing -setup -setup_margin 10 -skip_last_gasp
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 legalize $before
 check_placement -verbose
+estimate_parasitics -placement
+report_timing_summary "at placement parasitics, repaired"
 
+pin_access
+global_route -congestion_report_file build/search_partition/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_timing_summary "at global route, repaired"
+report_timing_summary "at global route"
 report_checks -path_delay min -scenes FF -format full_clock_expanded
 
 # Antennas. The kit's technology LEF states no antenna rules and its
