@@ -1,11 +1,12 @@
 # Armyworm-ME top level: synthesis through ORFS, then our own floorplan, grid, placement and global route
 
 TOP_BUILD := build/armyworm_me
-TOP_THREADS ?= 6
+TOP_THREADS ?= 8
 
 # Partition abstract from the partition flow
 TOP_PARTITION_LEF ?= build/search_partition/search_partition.lef
 TOP_PARTITION_LIB ?= build/search_partition/search_partition_SS.lib
+TOP_PARTITION_GDS ?= build/search_partition/final.gds
 
 # The top's own RTL. The partition's units stay out, since synthesis takes the partition from its Liberty model.
 TOP_PARTITION_UNITS := $(filter-out rtl/clock_gate.sv,\
@@ -27,7 +28,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 TOP_OPENROAD = TOP_BUILD=$(TOP_BUILD) TOP_SYNTH=$(TOP_SYNTH) TOP_DONT_USE="$(TOP_DONT_USE)" \
-	TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) TOP_PARTITION_LIB=$(TOP_PARTITION_LIB) \
+	TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) TOP_PARTITION_LIB=$(TOP_PARTITION_LIB) TOP_PARTITION_GDS=$(TOP_PARTITION_GDS) \
 	openroad -no_init -threads $(TOP_THREADS) -exit
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-groute top-ir-early
@@ -108,3 +109,51 @@ top-cts: top-place
 	  $(TOP_BUILD)/place.stamp flow/armyworm_me/cts.tcl $(TOP_SDC) || { \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/cts.log flow/armyworm_me/cts.tcl && \
 	  $(TOP_REDO) write $(TOP_BUILD)/cts.stamp $(TOP_SETTINGS) $(TOP_BUILD)/place.stamp flow/armyworm_me/cts.tcl $(TOP_SDC); }
+
+# Routing from the clock tree, then fill, netlist, GDS with the partition's merged in, and parasitics
+.PHONY: top-route top-final
+top-route: top-cts
+	@$(TOP_REDO) check $(TOP_BUILD)/route.stamp --output $(TOP_BUILD)/route.odb $(TOP_SETTINGS) \
+	  $(TOP_BUILD)/cts.stamp flow/armyworm_me/route.tcl flow/common/finish.tcl $(TOP_SDC) || { \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/route.log flow/armyworm_me/route.tcl && \
+	  $(TOP_REDO) write $(TOP_BUILD)/route.stamp $(TOP_SETTINGS) $(TOP_BUILD)/cts.stamp flow/armyworm_me/route.tcl \
+	    flow/common/finish.tcl $(TOP_SDC); }
+
+TOP_FINAL := $(addprefix $(TOP_BUILD)/,final.gds final.v final.SS.spef final.FF.spef)
+top-final: top-route
+	@$(TOP_REDO) check $(TOP_BUILD)/final.stamp --output $(TOP_BUILD)/final.odb $(addprefix --output ,$(TOP_FINAL)) \
+	  $(TOP_SETTINGS) $(TOP_BUILD)/route.stamp flow/armyworm_me/final.tcl flow/common/finish.tcl $(TOP_PARTITION_GDS) $(TOP_SDC) || { \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/final.log flow/armyworm_me/final.tcl && \
+	  $(TOP_REDO) write $(TOP_BUILD)/final.stamp $(TOP_SETTINGS) $(TOP_BUILD)/route.stamp flow/armyworm_me/final.tcl \
+	    flow/common/finish.tcl $(TOP_PARTITION_GDS) $(TOP_SDC); }
+
+# The top's own views, one corner a session
+.PHONY: top-abstract
+top-abstract: top-final
+	@outputs="--output $(TOP_BUILD)/armyworm_me.lef $(foreach corner,SS TT FF,--output $(TOP_BUILD)/armyworm_me_$(corner).lib)"; \
+	$(TOP_REDO) check $(TOP_BUILD)/abstract.stamp $$outputs $(TOP_SETTINGS) $(TOP_BUILD)/final.stamp flow/armyworm_me/abstract.tcl $(TOP_SDC) || { \
+	  for corner in SS TT FF; do \
+	    FLOW_CORNERS=$$corner $(TOP_OPENROAD) -log $(TOP_BUILD)/abstract_$$corner.log flow/armyworm_me/abstract.tcl || exit 1; \
+	  done && \
+	  $(TOP_REDO) write $(TOP_BUILD)/abstract.stamp $(TOP_SETTINGS) $(TOP_BUILD)/final.stamp flow/armyworm_me/abstract.tcl $(TOP_SDC); }
+
+# Hand-off views for chip integration, in build/handoff. Parasitics, power and the voltage maps come from the
+# sign-off runs of both levels, which must have been made on the same layouts (make signoff).
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: top-abstract partition-abstract
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(TOP_BUILD)/final.gds $(HANDOFF)/armyworm_me.gds
+	cp $(TOP_BUILD)/armyworm_me.lef $(foreach corner,SS TT FF,$(TOP_BUILD)/armyworm_me_$(corner).lib) $(HANDOFF)/
+	cp $(TOP_BUILD)/final.v $(HANDOFF)/armyworm_me.v
+	cp build/search_partition/final.v $(HANDOFF)/search_partition.v
+	cp build/search_partition/search_partition.lef $(foreach corner,SS TT FF,build/search_partition/search_partition_$(corner).lib) $(HANDOFF)/
+	cp constraints/armyworm_me.func.sdc constraints/armyworm_me.shift.sdc constraints/armyworm_me.scan.sdc $(HANDOFF)/
+	for level in armyworm_me search_partition; do \
+	  for corner in SS TT FF; do \
+	    cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef || exit 1; \
+	  done; \
+	done
+	cp build/signoff/armyworm_me/power/instances.tsv $(HANDOFF)/armyworm_me.power.tsv
+	cp build/signoff/armyworm_me/ir/VDD.voltage.csv build/signoff/armyworm_me/ir/VSS.voltage.csv $(HANDOFF)/
+	@ls -l $(HANDOFF)

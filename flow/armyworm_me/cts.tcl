@@ -613,14 +613,30 @@ proc pad_feed {pin deficit} {
     return $stages
 }
 
-# A feed with no padding left to take out is moved one trunk buffer nearer the root. Its input wire is not
-# repeated afterwards, so a feed moved far up the trunk gets a long clock wire.
+# A feed with no padding left to take out is moved one trunk buffer nearer the root, as long as its input wire stays
+# within one trunk segment. Moved further, a feed got a 268 um clock wire without repeaters, and a repeated branch
+# would be as slow as the trunk, so such a row stays late and the skew reports show it: on the placement with the
+# port bands open, two rows stayed 77 and 79 um short of the next step, and the nominal skew through the hierarchy
+# at SS was 136.4 ps (83.8 ps with the long wire on an earlier placement).
 proc hang_earlier {pin} {
+    global segment dbu
     set driver [[[$pin getNet] getFirstOutput] getInst]
     if {![regexp {^clk_(trunk|south|north)_\d+$} [$driver getName]]} {
         return 0
     }
     set input [[$driver findITerm A] getNet]
+    if {[$input getFirstOutput] eq "NULL"} {
+        return 0
+    }
+    set earlier [[$input getFirstOutput] getInst]
+    lassign [$earlier getLocation] x0 y0
+    lassign [[$pin getInst] getLocation] x1 y1
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$length > $segment} {
+        puts [format "%s stays on %s: the input of %s lies %.1f um away" [[$pin getInst] getName] \
+            [$driver getName] [$driver getName] $length]
+        return 0
+    }
     $pin disconnect
     $pin connect $input
     puts "[[$pin getInst] getName] now hangs from the input of [$driver getName]"
