@@ -61,11 +61,27 @@ proc slvt_twin {inst} {
   return [lindex $twin 0]
 }
 
+# SLVT share is held under 26%, two points inside the specification's 28%
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt
+  }
+}
+set slvt_room [expr {int(0.26 * $cells) - $slvt}]
+puts "SLVT $slvt of $cells cells, room for $slvt_room swaps"
+
 set swapped {}
 proc swap {inst} {
-  global swapped
+  global swapped slvt_room
   set name [get_full_name $inst]
-  if {[dict exists $swapped $name]} {
+  if {[dict exists $swapped $name] || [dict size $swapped] >= $slvt_room} {
     return 0
   }
   set twin [slvt_twin $inst]
@@ -117,9 +133,9 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # Setup: the cells of each path short of the margin take SLVT, worst first
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   set count 0
-  foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 200 -endpoint_path_count 1 \
+  foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_count 1 \
                   -slack_max [sta::time_ui_sta $setup_margin]] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
