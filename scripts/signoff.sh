@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Every level from the checkout as far as its flow goes, the sign-off command at
-# each level, and the project's own checks. The partition is built to GDS, the
-# top to its clock tree and global route.
+# Every level from the checkout to GDS, the sign-off command at each level, the
+# project's own checks, and the hand-off views.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 source scripts/steps.sh
@@ -10,7 +9,7 @@ jobs=${SIGNOFF_JOBS:-8}
 
 step partition_build make --no-print-directory partition-final partition-abstract
 step partition_signoff signoff run signoff/search_partition.toml -j "$jobs" --out build/signoff/search_partition
-step top_build make --no-print-directory top-cts top-groute
+step top_build make --no-print-directory top-groute top-final top-abstract
 step top_signoff signoff run signoff/armyworm_me.toml -j "$jobs" --out build/signoff/armyworm_me
 
 step floorplan make --no-print-directory check-floorplan
@@ -20,5 +19,6 @@ step slvt make --no-print-directory check-slvt
 step channels make --no-print-directory check-channels
 step flat_timing make --no-print-directory check-flat-timing
 step skew make --no-print-directory check-skew
+step handoff make --no-print-directory handoff
 
 finish
