@@ -109,14 +109,18 @@ if {$corner eq "SS"} {
   set stream [open $lef]
   set text [read $stream]
   close $stream
+  # The supply pins have M6 shapes too, so only the obstruction section is edited
+  set start [string last "  OBS" $text]
+  set pins [string range $text 0 [expr {$start - 1}]]
+  set obstructions [string range $text $start end]
   set pattern {(LAYER M6 ;\s*RECT\s+)(\S+)(\s+\S+\s+)(\S+)(\s+\S+\s*;)}
-  if {[regexp -all $pattern $text] != 1} {
+  if {$start < 0 || [regexp -all $pattern $obstructions] != 1} {
     error "expected one M6 obstruction in $lef"
   }
-  regexp $pattern $text -> head left middle right tail
-  regsub $pattern $text "\\1\\2\\3[format %.3f $band_west]\\5" text
+  regexp $pattern $obstructions -> head left middle right tail
+  regsub $pattern $obstructions "\\1\\2\\3[format %.3f $band_west]\\5" obstructions
   set stream [open $lef w]
-  puts -nonewline $stream $text
+  puts -nonewline $stream $pins$obstructions
   close $stream
   puts "M6 obstruction ends at $band_west um, [expr {$right - $band_west}] um short of the port edge"
 }

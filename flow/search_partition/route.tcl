@@ -41,30 +41,41 @@ set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4 0.3
 set_global_routing_layer_adjustment M5-M6 0.25
 
-# Repairs ahead of the global route, at placement parasitics, and one global
-# route afterwards. Repaired at the global route's parasitics, each
-# legalization had to route the moved nets again: with the port band's M6
-# blocked, the incremental global route after the setup and hold repair ran
-# for over 45 minutes without ending, and a full global route after it left
-# the resizer without routes to the moved pins (EST-0026). Slew is repaired
-# with a 10% margin, since after extraction 57 pins of the first routed
-# partition were over the limit, and hold with the clock-tree stage's 10 ps.
-# The global route's parasitics read hold at FF 16 ps worse than the
-# placement's (from +7.2 to -8.9 ps), but a margin of 20 ps took 2,295 hold
-# buffers and the global route then overflowed after 50 rounds. Setup misses
-# that extraction shows are left to the ECO stage.
+# Slew at placement parasitics first, with a 10% margin, since after
+# extraction 57 pins of the first routed partition were over the limit.
 set before [master_names]
 repair_design -slew_margin 10
-repair_timing -hold -hold_margin 10
 legalize $before
 check_placement -verbose
-estimate_parasitics -placement
-report_timing_summary "at placement parasitics, repaired"
 
 pin_access
 global_route -congestion_report_file build/search_partition/route_congestion.rpt -verbose -allow_congestion
 estimate_parasitics -global_routing
-report_timing_summary "at global route"
+report_timing_summary "at global route, before repair"
+
+# Slew and hold again at the global route's parasitics, each legalization
+# followed by an incremental global route of the touched nets. Setup is left
+# to the ECO stage: the incremental global route after a setup repair here
+# (38 buffers, 121 cells resized, 3 cloned) ran for 45 minutes without ending
+# once the port band's M6 was blocked. Repaired at placement parasitics only,
+# the routed partition had 280 pins over the slew limit (up to 691 ps on
+# 84 um nets from the source port's registers) and missed hold by 9 ps at FF.
+proc repair_routed {kind} {
+  set before [master_names]
+  global_route -start_incremental
+  if {$kind eq "slew"} {
+    repair_design -slew_margin 10
+  } else {
+    repair_timing -hold -hold_margin 10
+  }
+  legalize $before
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+repair_routed slew
+repair_routed hold
+check_placement -verbose
+report_timing_summary "at global route, slew and hold repaired"
 report_checks -path_delay min -scenes FF -format full_clock_expanded
 
 # Antennas. The kit's technology LEF states no antenna rules and its
