@@ -37,8 +37,13 @@ level and its ``+test`` name, with partition for the testbench
        section carries 709 wires and the overflow fell from 115,042 to
        37,567. With each stage register placed at its partition pins it is
        31,086. The three chains alone need about 490 of the spine's 561
-       router tracks, and M7 over the partitions can be reached only in the
-       4 um gaps, so this finding stays open.
+       router tracks, and M7 over the partitions could be reached only in
+       the 4 um gaps. The partition now leaves M6 over its port band to the
+       top, so the jogs onto the band's M7 can run anywhere along a
+       partition, and the overflow fell to 9,923 (``runs/armyworm_me_groute.rst``,
+       section M6 over the port bands). The rest lies on M4 and M6 at the
+       inner corner and in detours through the gaps, so this finding stays
+       open.
    * - R2
      - Search points could fall outside the fetched window. With a 40-sample
        pan the zero vector lies at window x 72 (or -8), and its span reads

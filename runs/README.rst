@@ -197,3 +197,30 @@ so their figures are estimates.
      - 0
      - not reached
      - IR 0.92% VDD, 0.73% VSS
+   * - ``armyworm_me_groute``
+     - top
+     - M6 open over the partitions' port bands, trial abstract (commit ``addb176``'s partition flow)
+     - -14.5 ps (placed)
+     - -14.5 ps (placed)
+     - +10.8 ps
+     - 9,923
+     - not run
+     - as placed
+   * - ``armyworm_me_groute``
+     - top
+     - clock tree and routing trial on that placement; detailed route stopped before pass 4
+     - +4.6 ps (tree); -2,004 ps (global route, detours)
+     - 0 (tree)
+     - +10.2 ps SS, +2.1 ps FF (tree)
+     - 13,715
+     - not reached
+     - 6,155 hold buffers
+   * - ``search_partition_reroute``
+     - partition
+     - grid at the row ends, M6 port band, routed, threshold-swap ECO, filled, GDS (``1a73dab``)
+     - -7.95 ps (extracted, SS)
+     -
+     - -6.83 ps SS, -8.98 ps FF
+     - 0
+     - 0 (router)
+     - 29,751 cells, 52.3% utilization, 236 slew misses

@@ -309,3 +309,85 @@ set by the detours. Detailed routing of the top was not started, and R1 stays op
 
 .. image:: armyworm_me_congestion.png
    :width: 300
+
+M6 over the port bands
+----------------------
+
+The router's gcell figures on the placement of commit ``b3b5294`` showed that the overflow had moved from the
+spine's vertical layers to the horizontal ones: 24,632 on M4 and 8,805 on M6, in the gaps, the margins and the
+spine. A bus bit can reach an M7 band only by a horizontal jog, and the abstract blocked M1 to M6 over the whole
+partition, so every jog had to find a gap. The partition now keeps its signals off M6 over the 30 um port band
+(a routing blockage in ``flow/search_partition/route.tcl``), and its abstract opens M6 there, with only the
+partition's M6 supply straps left in the way (``flow/search_partition/abstract.tcl``, which first checks that no
+signal shape of the routed partition lies in the band). The top can then jog onto the band's M7 anywhere along a
+partition's height.
+
+The trial ran the top from synthesis to global route on the placed-partition abstract with its M6 obstruction cut
+back by hand to the band's west edge, in a separate build folder::
+
+    Nets with overflow: 16087.
+    Total wire overflow:   9923
+    worst slack max -1048.91
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - M6 blocked over the partitions
+     - M6 open over the port bands
+   * - Total wire overflow
+     - 31,086
+     - 9,923
+   * - Worst setup slack, global-route parasitics
+     - -2,379 ps
+     - -1,049 ps
+
+.. image:: armyworm_me_congestion_band.png
+   :width: 300
+
+Summed by layer and region by ``scripts/top_overflow.py``, the rest lies on M4 (about
+9,100: gaps and margins 3,105, spine 2,668, slot 3 1,767, partition edges 1,568) and M6 (about 4,650), and on
+M3 in the spine south of the corner (699). Two causes were read from the guides:
+
+- At the inner corner, 3,411 nets have an M4 guide in a 20 x 45 um box beside the spine, most of them the
+  internal nets of ``u_axil_regs`` and ``u_predictor`` and the affine parameter buses between them (491 nets),
+  which the placer packed into the corner at a density of 0.6.
+- Chain hops between two spine stages whose straight route was full leave through a gap, run up the 12 um east
+  margin on M3 and M5 and come back through the next gap, for example ``u_dispatcher/g_row[0].u_fill_stage``'s
+  ``stage_data[119]`` input with guides out to x = 415 um. Those detours fill the gaps' M4 and M6 and set the
+  global-route slack. The bands' M7 at the same heights stays about 20% used.
+
+A placement at a density of 0.4 spread the corner (its M4 overflow fell from 1,767 to 699) but moved more detours
+into the gaps, for 9,606 in all and a placed WNS of -29.1 ps against -14.5 ps, and was not taken.
+
+Clock tree and routing trial on the band placement
+--------------------------------------------------
+
+The same trial build then ran ``make top-cts``'s script (with the row-feed rule of commit ``338f961``) and a first
+version of ``flow/armyworm_me/route.tcl``, still on the placed-partition abstract with M6 opened by hand, so these
+are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup and hold after the tree, placement parasitics
+     - +4.6 ps setup and +10.2 ps hold at SS, +2.1 ps hold at FF
+   * - Cells added by the tree stage
+     - 44 trunk and taps, 1,242 by the tree builder, 706 padding, 6,155 hold buffers
+   * - Nominal clk skew through the hierarchy, against the partition model
+     - 136.4 ps at SS, 101.7 ps at FF (two row feeds stayed on their trunk buffers, 77 and 79 um short of the
+       next one)
+   * - Global route of the clock-tree database
+     - overflow 13,715; setup -2,004 ps and hold -55.5 ps at FF at its parasitics (detours)
+   * - Repair at the global route's parasitics
+     - stopped the script: ``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+       'u_dispatcher/_4108_/Y' ... found route to 1 pins, expected 2``, so ``route.tcl`` no longer repairs there
+   * - Detailed route, at most 12 passes, 6 threads
+     - pin access 8.5 minutes, then 2 hours 50 minutes of passes without reaching the report after pass 4,
+       at 20 GB of memory; stopped
+
+The top therefore has no routed database, GDS or extraction yet, and its sign-off run was not made. The overflow
+that the detailed router faces comes from the same two causes as above: the corner's packed logic and the chain
+hops that detour through the gaps to the east margin.

@@ -32,6 +32,14 @@ load_ff = 4
 [power]
 workload = "test=virus"
 
+# The cost path is 17 bits wide (a 16-bit SAD plus a motion cost of at most
+# 14 bits, rtl/cost_select.sv), and the result word's 18-bit COST field
+# carries it with its top bit at zero
+[[allow]]
+what = "constant_output"
+names = ["res_data[63]"]
+reason = "COST[17] of the result word: the cost is 17 bits wide, so its top bit is always zero"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/search_partition.func.sdc", "constraints/search_partition.scan.sdc"]
