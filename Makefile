@@ -80,7 +80,12 @@ partition-route: partition-cts
 # One ECO round on the routed database, with extracted wires
 .PHONY: partition-eco
 partition-eco: partition-route
-	$(call stage,eco,$(PARTITION)/route.stamp flow/search_partition/eco.tcl flow/search_partition/repair.tcl flow/common/finish.tcl $(COMMON) $(PARTITION_SDC) $(PARTITION_SCAN_SDC))
+	@$(REDO) check $(PARTITION)/eco.stamp --output $(PARTITION)/eco.odb $(SETTINGS) $(ECO_INPUTS) || { \
+	  $(OPENROAD) flow/search_partition/eco.tcl 2>&1 | tee $(PARTITION)/eco.log && \
+	  $(OPENROAD) flow/search_partition/eco_apply.tcl 2>&1 | tee $(PARTITION)/eco_apply.log && \
+	  $(REDO) write $(PARTITION)/eco.stamp $(SETTINGS) $(ECO_INPUTS); }
+ECO_INPUTS := $(PARTITION)/route.stamp flow/search_partition/eco.tcl flow/search_partition/eco_apply.tcl \
+	flow/search_partition/repair.tcl flow/common/finish.tcl $(COMMON) $(PARTITION_SDC) $(PARTITION_SCAN_SDC)
 
 # Filled database, GDS, netlist and parasitics
 PARTITION_FINAL := $(addprefix $(PARTITION)/,final.gds final.v final.SS.spef final.FF.spef)

@@ -1,5 +1,8 @@
 # Placement picture, cells coloured by unit: openroad -python -exit scripts/flow_picture.py DATABASE PNG
+# With a solver's voltage file after them (VOLTAGE_CSV, from an IR run of VDD or VSS), cells are coloured by their
+# drop instead, against the partition's budget of 0.4% of 0.7 V: blue none, green half, red the budget or over.
 
+import csv
 import struct
 import sys
 import zlib
@@ -7,7 +10,9 @@ import zlib
 import numpy
 from openroad import Design, Tech
 
-database, image = sys.argv[-2], sys.argv[-1]
+arguments = sys.argv[sys.argv.index(next(a for a in sys.argv if a.endswith((".odb", ".db")))):]
+database, image = arguments[0], arguments[1]
+voltages = arguments[2] if len(arguments) > 2 else None
 tech = Tech()
 design = Design(tech)
 design.readDb(database)
@@ -40,14 +45,36 @@ def fill(box, colour, frame=None):
         picture[[height - y2, height - y1 - 1], x1:x2] = frame
 
 
+def heat(share):
+    share = min(max(share, 0.0), 1.0)
+    if share < 0.5:
+        return (0, int(510 * share), int(255 * (1 - 2 * share)))
+    return (int(510 * (share - 0.5)), int(255 * (2 - 2 * share)), 0)
+
+
+drops = {}
+if voltages:
+    budget = 0.004 * 0.7
+    with open(voltages) as stream:
+        for row in csv.DictReader(stream):
+            level = 0.7 if "VDD" in voltages.rsplit("/", 1)[-1] else 0.0
+            name = row["Instance"].replace("\\", "")
+            drops[name] = max(drops.get(name, 0.0), abs(float(row["Voltage"]) - level) / budget)
+    if not drops:
+        sys.exit(f"no voltages in {voltages}")
+
 core = block.getCoreArea()
 fill(core, (245, 245, 245), (120, 120, 120))
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.isBlock():
+    name = inst.getName()
+    if voltages and name.replace("\\", "") in drops and not master.getName().startswith("FILLER"):
+        fill(inst.getBBox(), heat(drops[name.replace("\\", "")]), (20, 20, 20) if master.isBlock() else None)
+    elif master.isBlock():
         fill(inst.getBBox(), (60, 60, 70), (20, 20, 20))
+    elif voltages:
+        continue
     elif not master.getName().startswith("TAPCELL"):
-        name = inst.getName()
         fill(inst.getBBox(), next(colour for prefix, colour in colours if name.startswith(prefix)))
 for port in block.getBTerms():
     if port.getSigType() in ("POWER", "GROUND"):

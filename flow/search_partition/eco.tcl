@@ -171,4 +171,12 @@ puts "electrical after the ECO"
 report_check_types -max_slew -max_capacitance -violators
 report_cell_mix
 
-write_db build/search_partition/eco.odb
+# Extraction drops the detailed router's patches from the database (the
+# routed partition written from this session had 15,887 M2 minimum-area
+# violations in sign-off), so the swaps go into a fresh copy of the routed
+# database in a session of their own (eco_apply.tcl).
+set list [open build/search_partition/eco_swaps.txt w]
+dict for {name master} $swapped {
+  puts $list "$name $master"
+}
+close $list
