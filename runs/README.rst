@@ -224,3 +224,15 @@ so their figures are estimates.
      - 0
      - 0 (router)
      - 29,751 cells, 52.3% utilization, 236 slew misses
+   * - ``search_partition_signoff2``
+     - partition
+     - two whole sign-off runs of the rerouted partition; run B with the router's patches kept (``1e2e8b1``)
+     - +1.5 ps (sign-off)
+     -
+     - -9.0 ps FF, -6.8 ps SS
+     - 0
+     - passes (51 of 252 windows)
+     - 24 checks pass; IR 0.26%; 235 slew misses
+
+``signoff.csv`` beside this file is written by ``signoff run --record`` (run B of ``search_partition_signoff2``),
+not by hand.

@@ -17,26 +17,31 @@ cells coloured by unit (runs/search_partition_place.rst).*
 ## Status
 
 The design is **not signed off**. Both levels are synthesized at full size
-(8 partitions, 72 SRAMs), placed within 5% of the clock period at SS with their
-scan flops, and given clock trees. The partition is routed to GDS with
-its views (setup -5.4 ps at SS after extraction), the top is globally routed
-but overflows in its spine, and the partition's first whole `signoff run` passed 21
-checks before the session ended, with setup, slew and IR misses
-(runs/search_partition_signoff.rst), so no figure below
-is a sign-off figure. The RTL is frozen at commit `0eb1729`. Figures come
-from the commits named in the table and in the records in `runs/`.
+(8 partitions, 72 SRAMs), placed and given clock trees. The partition is
+routed to GDS with its views, and its whole `signoff run` on that layout
+passes 24 checks, among them equivalence, gate-level simulation, LVS, routing,
+DRC and IR (0.26% on both rails), and misses only hold (-9.0 ps at FF) and
+slew (235 pins, worst 630 ps) (runs/search_partition_signoff2.rst). The top
+is not routed: its global route still overflows, and a detailed-routing trial
+was stopped after almost three hours (runs/armyworm_me_groute.rst), so it has
+no GDS and no sign-off run. No figure below is a sign-off pass. The RTL is
+frozen at commit `0eb1729`. Figures come from the commits named in the table
+and in the records in `runs/`; the partition's layout comes from the flow of
+commit `1a73dab`, with its threshold swaps put into the routed database by the
+ECO's second session (commit `1e2e8b1`).
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition after its clock tree +10.4 ps (`8583fbf`); top placed with its scan flops -14.5 ps, only on a test-mode bypass path (`0eb1729`); top after its clock tree +5.9 ps (`aba8bdb`); all with placement parasitics | runs/search_partition_cts.rst, runs/armyworm_me_groute.rst, runs/armyworm_me_cts.rst |
-| Hold at SS and FF | 0 ps | partition +12.7 ps SS, +7.2 ps FF; top +10.2 ps SS, +2.8 ps FF (same runs) | runs/search_partition_cts.rst, runs/armyworm_me_cts.rst |
+| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off (+1.5 ps), after the threshold-swap ECO took the flow's -65.3 ps to -7.95 ps (`1a73dab`); top after its clock tree +4.6 ps with placement parasitics, on a trial abstract | runs/search_partition_signoff2.rst, runs/search_partition_reroute.rst, runs/armyworm_me_groute.rst |
+| Hold at SS and FF | 0 ps | partition in sign-off -6.8 ps SS, -9.0 ps FF on 21 endpoints (over); top after its clock tree +10.2 ps SS, +2.1 ps FF (trial) | same records |
+| Slew | 320 ps at SS (Liberty) | partition in sign-off 235 pins over at SS, worst 630 ps (over) | runs/search_partition_signoff2.rst |
 | Uncertainty | 25 ps setup, 8 ps hold | in the SDCs of both modes | constraints/ |
 | Port budgets | fetch 380, source 300, results 335, AXI4-Lite 840 ps | in the SDC through `at_mean_arrival`, met at placement | runs/armyworm_me_srcport.rst |
-| Partition utilization | 53% | 52.3% after the clock tree and hold repair | `make check-floorplan`, runs/search_partition_cts.rst |
-| Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`); the spine's global route overflows by 31,086 | runs/armyworm_me_groute.rst |
-| SLVT share | at most 28% a level | partition 17.4%, top 18.7% after their clock trees (`make check-slvt`) | scripts/check_slvt.tcl |
-| Clock skew through the hierarchy | 100 ps | top tree 83.8 ps nominal at SS, 81.8 ps at FF, against the partition model (`aba8bdb`); 152.9 ps in a trial of the flat check on the earlier clock-tree databases | runs/armyworm_me_cts.rst |
-| Static IR at the virus power | partition 0.4%, top 2.0% | partition 0.92% VDD and 0.73% VSS in its first sign-off run (`91e1528`, over); top early run 0.40% at the partitions and 0.60% at the worst cell (`d9a40a9`) | runs/armyworm_me_ir_early.rst |
+| Partition utilization | 53% | 52.3% routed (`1a73dab`) | runs/search_partition_reroute.rst |
+| Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`); the global route overflows by 9,923 with the port bands open | runs/armyworm_me_groute.rst |
+| SLVT share | at most 28% a level | partition 18.1% after the ECO (`1a73dab`), top 18.7% after its clock tree (`make check-slvt`) | scripts/check_slvt.tcl |
+| Clock skew through the hierarchy | 100 ps | top tree 136.4 ps nominal at SS against the partition model on the band placement (trial, over); 152.9 ps in a trial of the flat check on earlier clock-tree databases | runs/armyworm_me_groute.rst, runs/armyworm_me_cts.rst |
+| Static IR at the virus power | partition 0.4%, top 2.0% | partition 0.26% on VDD and VSS in sign-off, with the row-end straps (0.92% before them); top early run 0.40% at the partitions and 0.60% at the worst cell (`d9a40a9`) | runs/search_partition_signoff2.rst, runs/armyworm_me_ir_early.rst |
 | Search of one block, two references | 4,800 cycles | 4,335 cycles (`FIGURE search_cycles`) | partition bench, `test=virus` |
 | Block rate | one per 600 cycles | 389 cycles a block (`FIGURE cycles_per_block`) | top bench, `test=virus` |
 | Partition size | about 25,000 cells | 24,457 synthesized at CANDIDATES 6 (29,070 at 8) | runs/search_partition_place.rst |
@@ -45,15 +50,17 @@ What is closed: the specification (`doc/`), the reference model, the full
 RTL, both self-checking benches (6 runs at the partition, 11 at the top, all
 passing, with line and branch coverage and mutants passing at both levels),
 constraints by mode, synthesis, floorplan, power grid, scan stitching,
-placement and clock tree of both levels, the top's global route and early IR
-run, and the project's own checks: floorplan and scan targets, scan shift,
-four-state reset, SLVT share and channel widths.
+placement and clock tree of both levels, the partition's routing, ECO, GDS,
+extraction, views and IR (0.26%), and the project's own checks: floorplan and scan
+targets, scan shift, four-state reset, SLVT share and channel widths.
 
-What is open: the partition's last 5.4 ps of setup and 57 slew misses after
-extraction (an ECO), its sign-off and IR runs; the top's spine overflow (review finding R1), which blocks its detailed
-routing; a 268 um clock feed without repeaters in the top's tree; the full sign-off at
-both levels; flat timing and skew through the hierarchy on routed views; and
-`make handoff`. The open items stand in `signoff/pending`.
+What is open: the partition's hold and slew misses after routing (the
+routing stage of commit `98592ef` repairs slew and hold at the global route
+again; it was not run to the end); the top's global-route overflow (review
+finding R1), its detailed route, GDS, extraction and sign-off; the top tree's
+skew; flat timing and skew through the hierarchy on routed views; and
+`make handoff`, which needs the top. The open items stand in
+`signoff/pending`.
 
 ## Building and testing
 
@@ -72,11 +79,13 @@ placed partition and the synthesized top.
 |---|---|
 | `make partition-place` | partition synthesis, floorplan, grid, scan, placement |
 | `make partition-cts` | the partition's clock tree with setup and hold repair |
-| `make partition-route`, `make partition-final` | routing with repair, then fill, GDS, netlist and parasitics |
+| `make partition-route`, `make partition-eco`, `make partition-final` | routing with repair, the threshold-swap ECO on extracted wires, then fill, GDS, netlist and parasitics |
 | `make partition-abstract` | the partition's LEF, SDC and Liberty at SS, TT and FF, from its latest database |
 | `make top-place`, `make top-cts`, `make top-groute`, `make top-ir-early` | the top's floorplan, grid, scan, placement, clock tree, global route and early IR run |
+| `make top-route`, `make top-final`, `make top-abstract` | the top's detailed route, fill, GDS with the partitions merged in, parasitics, and its LEF and Liberty views |
+| `make handoff` | the hand-off views in `build/handoff/`, from both levels and their sign-off runs |
 | `make check-floorplan`, `make check-scan-shift`, `make check-reset-x`, `make check-slvt`, `make check-channels`, `make check-flat-timing`, `make check-skew` | the project's own checks |
-| `make signoff` | every level as far as its flow goes, `signoff run` at each level, and the own checks |
+| `make signoff` | every level to GDS, `signoff run` at each level, the own checks and the hand-off views |
 
 Every stage is redone when the content of its inputs changes. `build/` holds
 all results and is not committed.
