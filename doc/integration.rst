@@ -10,18 +10,19 @@ mode-decision block. Ports, registers and reset behaviour are specified in
 *Armyworm-ME interface*, and the floorplan, clocking and power plan in
 *Armyworm-ME specification*.
 
-No view has been built yet. Sizes and positions below are planned, and the
-views themselves are the reference once they exist.
+The partition's views are built (``make partition-abstract``), the top's are
+not, since the top is not routed yet. Sizes and positions below are planned,
+and the views themselves are the reference once they exist.
 
 Hand-off views
 --------------
 
-The views will be written by a ``make handoff`` target into
-``build/handoff/``, taking the layout from the top's routed database and the
-netlists and parasitics from the sign-off runs of both levels. That target
-does not exist yet, because neither level is routed. Only the partition's
-abstract and Liberty models, from its placed database, are built today
-(``make partition-abstract``).
+``make handoff`` writes the views into ``build/handoff/``, taking the layout
+from the top's final database (``make top-final``), its LEF and Liberty models
+from ``make top-abstract``, and the parasitics, power and voltage maps from the
+sign-off runs of both levels. It fails while the top is not routed, which is
+the case today. The partition's LEF and Liberty models, from its final
+database, are built by ``make partition-abstract``.
 
 .. list-table::
    :header-rows: 1
