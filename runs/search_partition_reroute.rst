@@ -111,5 +111,7 @@ The slew misses are new: with slew repaired only at placement parasitics, the 84
 registers at the port edge to the source buffer's inverters (for example ``u_source_buffer/_0624_``, 39.9 fF of
 wire on an SDFHx1 output) came out twice as long in capacitance as estimated. The first routed partition had
 repaired them at global-route parasitics. The routing stage of commit ``98592ef`` repairs slew and hold again
-after the global route, each followed by an incremental global route, and leaves setup to the ECO. Its run had
-not finished when this record was written, so the figures above are those of attempt 4.
+after the global route, each followed by an incremental global route, and leaves setup to the ECO. Its run was
+started and stopped after a few minutes to leave the machine to the sign-off runs, so it has not been seen to
+work, and the figures above are those of attempt 4. The final database that sign-off judged has the swaps put
+into a fresh copy of the routed database (``runs/search_partition_signoff2.rst``, run B).
