@@ -81,12 +81,12 @@ top-place: top-scan
 
 top-groute: top-place
 	@$(TOP_REDO) check $(TOP_BUILD)/groute.stamp --output $(TOP_BUILD)/groute.odb $(TOP_SETTINGS) \
-	  $(TOP_BUILD)/place.stamp flow/armyworm_me/groute.tcl scripts/top_spine_tracks.py || { \
+	  $(TOP_BUILD)/place.stamp flow/armyworm_me/groute.tcl flow/armyworm_me/fastroute.tcl scripts/top_spine_tracks.py || { \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/groute.log flow/armyworm_me/groute.tcl && \
 	  openroad -python -exit scripts/top_spine_tracks.py $(TOP_BUILD)/groute.odb $(TOP_BUILD)/spine_tracks.rpt && \
 	  openroad -python -exit scripts/top_picture.py congestion $(TOP_BUILD)/groute.odb $(TOP_BUILD)/congestion.png && \
 	  $(TOP_REDO) write $(TOP_BUILD)/groute.stamp $(TOP_SETTINGS) \
-	    $(TOP_BUILD)/place.stamp flow/armyworm_me/groute.tcl scripts/top_spine_tracks.py; }
+	    $(TOP_BUILD)/place.stamp flow/armyworm_me/groute.tcl flow/armyworm_me/fastroute.tcl scripts/top_spine_tracks.py; }
 
 top-ir-early: top-place
 	@$(TOP_REDO) check $(TOP_BUILD)/ir_early.stamp --output $(TOP_BUILD)/ir_early/spread/drop.rpt $(TOP_SETTINGS) \
@@ -114,10 +114,10 @@ top-cts: top-place
 .PHONY: top-route top-final
 top-route: top-cts
 	@$(TOP_REDO) check $(TOP_BUILD)/route.stamp --output $(TOP_BUILD)/route.odb $(TOP_SETTINGS) \
-	  $(TOP_BUILD)/cts.stamp flow/armyworm_me/route.tcl flow/common/finish.tcl $(TOP_SDC) || { \
+	  $(TOP_BUILD)/cts.stamp flow/armyworm_me/route.tcl flow/armyworm_me/fastroute.tcl flow/common/finish.tcl $(TOP_SDC) || { \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/route.log flow/armyworm_me/route.tcl && \
 	  $(TOP_REDO) write $(TOP_BUILD)/route.stamp $(TOP_SETTINGS) $(TOP_BUILD)/cts.stamp flow/armyworm_me/route.tcl \
-	    flow/common/finish.tcl $(TOP_SDC); }
+	    flow/armyworm_me/fastroute.tcl flow/common/finish.tcl $(TOP_SDC); }
 
 TOP_FINAL := $(addprefix $(TOP_BUILD)/,final.gds final.v final.SS.spef final.FF.spef)
 top-final: top-route

@@ -643,10 +643,15 @@ proc hang_earlier {pin} {
     return 1
 }
 
-# The corner's tree and each row's tree are padded alone.
+# The corner's tree and each row's tree are padded alone. A tree that stays late once no padding is left and its
+# feed can't move up the trunk sets the target instead: every partition tap gets one more stage, so the pins'
+# mean arrival and with it the target move later, and the other trees are padded up to it. Without this, on the
+# placement with the port bands open, the two rows at the ends of the spine stayed 17 and 75 ps late and the
+# nominal skew through the hierarchy at SS was 136.4 ps.
 set padding {}
 set clock_feeds [list $feed_stage(clk) {*}[dict values $row_feeds]]
-for {set round 0} {$round < 10} {incr round} {
+set tap_stages 0
+for {set round 0} {$round < 16} {incr round} {
     estimate_parasitics -placement
     set pin_mean [mean [lmap pin $partition_pins {arrival $pin clk}]]
     set arrivals [register_arrivals clk]
@@ -660,11 +665,25 @@ for {set round 0} {$round < 10} {incr round} {
             set changed 1
         } elseif {$deficit < -$pad_delay / 2 && [hang_earlier $feed_input]} {
             set changed 1
+        } elseif {$deficit < -$pad_delay / 2} {
+            set late 1
         }
+    }
+    if {[info exists late]} {
+        unset late
+        foreach name [dict keys $taps] {
+            insert_stage [[$block findInst $name] findITerm A]
+        }
+        incr tap_stages
+        puts "every partition tap one stage later, $tap_stages in all"
+        set changed 1
     }
     if {!$changed} {
         break
     }
+}
+if {$changed} {
+    puts "register trees still moving after 16 rounds; the skew reports below show what is left"
 }
 
 # axil_clk registers, to clk at the crossing registers

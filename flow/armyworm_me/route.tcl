@@ -26,31 +26,34 @@ proc report_slack {title} {
     }
 }
 
-# Layers as in the global-route stage. The CUGR router keeps to the partition abstract's obstructions, which leave
-# M6 open over each port band and M7 over the whole partition.
+# FastRoute, with the partitions' M6 obstruction moved to the top (fastroute.tcl)
+source flow/armyworm_me/fastroute.tcl
+partition_m6_to_top
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+# M7 holds through wires only, in the spine and over the port bands, with no pins to reach, so less of it is kept
+# back.
 set_global_routing_layer_adjustment M7 0.10
 
 pin_access
-global_route -use_cugr -allow_congestion
+global_route -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $::env(TOP_BUILD)/route_congestion.rpt
 estimate_parasitics -global_routing
 report_slack "at global route"
 
-# No repair here. On the global route of the clock-tree database the resizer could not build a net's tree from the
-# CUGR routes (RSZ-0074, found route to 1 pins, expected 2), and while the route still overflows, its parasitics
-# come from detours: the worst setup slack was -2,004 ps. Timing was repaired at the clock tree, with placement
-# parasitics.
+# No repair here. Timing was repaired at the clock tree with placement parasitics, and an incremental global route
+# after repair ran for over 45 minutes on the partition, whose route needs fewer congestion iterations than this
+# one. What the extracted wires leave is for an ECO stage.
 
 write_guides $::env(TOP_BUILD)/route.guide
 write_db $::env(TOP_BUILD)/route_global.odb
 
-# The detailed router stops after 12 passes, since the global route leaves overflow in the spine and its gaps for it
-# to resolve, and the violations that remain are counted in the log and in route_drc.rpt.
+# The detailed router stops after 20 passes at the latest, and the violations that remain are counted in the log
+# and in route_drc.rpt.
 detailed_route \
     -output_drc $::env(TOP_BUILD)/route_drc.rpt \
     -drc_report_iter_step 4 \
-    -droute_end_iter 12 \
+    -droute_end_iter 20 \
     -verbose 1
 
 check_supplies

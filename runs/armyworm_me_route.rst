@@ -1,0 +1,87 @@
+Top routing: FastRoute with the partitions' M6 obstruction at the top
+=====================================================================
+
+Global route of the trial clock-tree database
+---------------------------------------------
+
+The trial of ``runs/armyworm_me_groute.rst`` (section "Clock tree and routing trial on the band placement") left
+13,715 of overflow in CUGR's global route of the top's clock-tree database, mostly chain hops that left the spine
+through the gaps between rows, ran up the east margin and came back through the next gap. The router's gcell
+figures showed the bands' M7 about 25% used and their M6 12%.
+
+FastRoute, the router that the rest of the flow and the resizer are built around, had been set aside because it
+blocks the layer above a hardened block's highest obstruction over the whole block, which took the bands' M7 away.
+``flow/armyworm_me/fastroute.tcl`` now moves the partition's M6 obstruction out of the master in the session's
+database and puts the same rectangle over each instance as a top-level routing obstruction. The tracks blocked are
+the same for both routers, and the block's highest obstruction is then M5. The partition's LEF and GDS are not
+changed.
+
+The trial ran on the same clock-tree database (the placed-partition abstract with M6 opened over the band by hand,
+in a separate build folder), with the layer adjustments of ``route.tcl`` and 30 congestion iterations on 4
+threads::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1420640        180616           12.71%             0 /  0 /  0
+    M3             1736289        343586           19.79%             0 /  1 /  2
+    M4             1385989        162371           11.72%             1 /  0 / 12
+    M5             1303030        213557           16.39%             0 /  1 /  3
+    M6             1136437         85041            7.48%             2 /  0 / 159
+    M7             1691740        357900           21.16%             1 /  1 /  5
+    Total          8674125       1343071           15.48%             4 /  3 / 181
+    [INFO GRT-0303] Global routing runtime = 01:02:03
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - CUGR, abstract's obstructions
+     - FastRoute, M6 obstruction at the top
+   * - Total overflow
+     - 13,715
+     - 181
+   * - Wire length
+     - 942,221 um
+     - 870,188 um
+   * - Runtime
+     - about 3 minutes
+     - 62 minutes (30 congestion iterations, 4 threads)
+
+``scripts/top_overflow.py`` puts 154 of the 181 on M6 over the bands, mostly within 20 um of the spine at 200 to
+360 um, and none in the gaps or the east margin. The detours are gone: the buses run in the spine and over the
+bands (yellow in the picture; the partitions' blocked interiors are dark).
+
+.. image:: armyworm_me_congestion_fastroute.png
+   :width: 300
+
+Clock tree with the taps padded to the latest row
+-------------------------------------------------
+
+In the same trial the two rows of spine registers at the ends of the spine stayed 17 and 75 ps later than the
+partitions' registers, since neither had padding left to take out nor a trunk buffer within one segment to move
+to, and the nominal skew through the hierarchy was 136.4 ps at SS. ``flow/armyworm_me/cts.tcl`` now gives every
+partition tap one more padding stage in such a round, which moves the target later, and pads the other trees up to
+it. The trial ran the stage on the band placement with the routed partition's views of commit ``1e2e8b1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - Taps padded
+   * - Nominal clk skew through the hierarchy against the partition model, SS / FF
+     - 136.4 / 101.7 ps
+     - 99.0 / 95.0 ps
+   * - Worst row of spine registers against the target
+     - -74.7 ps
+     - -5.9 ps
+   * - Setup, hold at SS, hold at FF after repair (placement parasitics)
+     - +4.6, +10.2, +2.1 ps
+     - +2.1, +9.9, +0.9 ps
+   * - Padding and hold cells
+     - 706 and 6,155
+     - 750 and 5,604
+
+The nominal skew is 1 ps inside the limit, and most of it is the partition's own spread of insertion delay (209
+to 271 ps nominal at SS in its model), so the routed views must confirm it.
+
+Not run in these trials: detailed routing, extraction and sign-off of the top.
