@@ -9,7 +9,7 @@ jobs=${SIGNOFF_JOBS:-8}
 
 step partition_build make --no-print-directory partition-final partition-abstract
 step partition_signoff signoff run signoff/search_partition.toml -j "$jobs" --out build/signoff/search_partition
-step top_build make --no-print-directory top-groute top-final top-abstract
+step top_build make --no-print-directory top-final top-abstract
 step top_signoff signoff run signoff/armyworm_me.toml -j "$jobs" --out build/signoff/armyworm_me
 
 step floorplan make --no-print-directory check-floorplan

@@ -83,12 +83,16 @@ if {$corner eq "SS"} {
       }
     }
   }
-  write_abstract_lef build/search_partition/search_partition_shapes.lef
+  # Kept in a folder of its own: KLayout reads every LEF beside a DEF that it
+  # streams, and a second MACRO search_partition there stopped the final
+  # stage's GDS (Duplicate MACRO name).
+  file mkdir build/search_partition/band_check
+  write_abstract_lef build/search_partition/band_check/search_partition_shapes.lef
   set die [[ord::get_db_block] getDieArea]
   set microns [[ord::get_db_block] getDbUnitsPerMicron]
   set band_west [expr {([$die xMax] - round($port_band * $microns)) / double($microns)}]
 
-  set stream [open build/search_partition/search_partition_shapes.lef]
+  set stream [open build/search_partition/band_check/search_partition_shapes.lef]
   set shapes [read $stream]
   close $stream
   set obstructions [string range $shapes [string first "  OBS" $shapes] end]

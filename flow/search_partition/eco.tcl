@@ -150,6 +150,82 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 
+# Hold: the cells of each path short of the hold margin take the next slower
+# flavour (SLVT to LVT, LVT to RVT), the launching register first, as long as
+# the worst setup path through the cell keeps the setup margin (or, where it
+# had less, loses nothing). The routed partition of 8a1c901 missed hold by
+# 9.0 ps at FF on 21 endpoints in sign-off, on scan inputs and on fill_data,
+# and a buffer ECO needs routing (see the top of this file).
+set hold_margin 5.0
+set slowed {}
+proc slower_twin {inst} {
+  set name [get_property [get_lib_cells -of_objects $inst] name]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem flavour]} {
+    return ""
+  }
+  set twin [get_lib_cells -quiet */${stem}[expr {$flavour eq "SL" ? "L" : "R"}]]
+  if {![llength $twin]} {
+    return ""
+  }
+  return [lindex $twin 0]
+}
+proc setup_through {pin} {
+  set paths [find_timing_paths -path_delay max -scenes SS -through $pin -group_path_count 1]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [sta::time_sta_ui [get_property [lindex $paths 0] slack]]
+}
+proc slow_down {pin} {
+  global swapped slowed setup_margin
+  set inst [get_cells -of_objects $pin]
+  set name [get_full_name $inst]
+  if {[dict exists $swapped $name] || [dict exists $slowed $name]} {
+    return 0
+  }
+  set twin [slower_twin $inst]
+  if {$twin eq ""} {
+    return 0
+  }
+  set old [get_lib_cells -of_objects $inst]
+  set before [setup_through $pin]
+  replace_cell $inst $twin
+  set after [setup_through $pin]
+  if {$after < min($setup_margin, $before)} {
+    replace_cell $inst $old
+    return 0
+  }
+  dict set slowed $name [get_property $twin name]
+  return 1
+}
+for {set round 0} {$round < 6} {incr round} {
+  # The pins are read out first: each search, the setup checks included,
+  # frees the paths of the one before.
+  set pins {}
+  foreach corner {FF SS} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max [sta::time_ui_sta $hold_margin]] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_clock]} {
+          dict set pins [get_full_name $pin] 1
+        }
+      }
+    }
+  }
+  set count 0
+  foreach name [dict keys $pins] {
+    incr count [slow_down [get_pins $name]]
+  }
+  puts "hold round $round: $count cells to a slower flavour"
+  if {!$count} {
+    break
+  }
+}
+dict for {name master} $slowed {
+  dict set swapped $name $master
+}
+
 # Only masters may have changed
 set moved 0
 foreach inst [$block getInsts] {
@@ -161,7 +237,7 @@ foreach inst [$block getInsts] {
 if {$moved || [llength [$block getInsts]] != [dict size $before]} {
   error "the ECO moved, added or removed $moved cells"
 }
-puts "ECO: [dict size $swapped] cells to SLVT, none moved"
+puts "ECO: [expr {[dict size $swapped] - [dict size $slowed]}] cells to SLVT, [dict size $slowed] to a slower flavour, none moved"
 dict for {name master} $swapped {
   puts "swapped $name $master"
 }
