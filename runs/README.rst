@@ -233,6 +233,24 @@ so their figures are estimates.
      - 0
      - passes (51 of 252 windows)
      - 24 checks pass; IR 0.26%; 235 slew misses
+   * - ``armyworm_me_route``
+     - top
+     - FastRoute global route with the partitions' M6 obstruction at the top (trial database, then the flow)
+     - -206 ps (global route; two detoured trunk segments)
+     -
+     - -246 ps FF (global route)
+     - 181 (trial), 146 (flow)
+     - not run
+     - clock tree: 97.9 ps nominal skew at SS, setup +2.0 ps, hold +10.2 ps SS, -1.1 ps FF
+   * - ``search_partition_route3``
+     - partition
+     - routed with slew and hold repaired at the global route, ECO with hold swaps, whole sign-off run
+     - +1.7 ps (sign-off)
+     -
+     - -9.6 ps FF, 41 endpoints
+     - 0
+     - passes (51 of 252 windows)
+     - 26 checks pass; 4 slew misses; clock slew 82.3 ps on 3 pins (fails)
 
-``signoff.csv`` beside this file is written by ``signoff run --record`` (run B of ``search_partition_signoff2``),
+``signoff.csv`` beside this file is written by ``signoff run --record`` (the run of ``search_partition_route3``),
 not by hand.

@@ -85,3 +85,37 @@ The nominal skew is 1 ps inside the limit, and most of it is the partition's own
 to 271 ps nominal at SS in its model), so the routed views must confirm it.
 
 Not run in these trials: detailed routing, extraction and sign-off of the top.
+
+The flow's run to detailed routing
+----------------------------------
+
+``make top-route`` then ran from synthesis in the project's build folder, with the routed partition's LEF and
+Liberty of commit ``1e2e8b1`` (the partition abstract before ``runs/search_partition_route3.rst``; its pins are
+the same, and its M6 obstruction reaches 0.1 um higher), 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Placement, ideal clocks
+     - setup -14.5 ps (the reset synchronizer's test bypass, as before), hold +10.8 ps
+   * - Clock tree
+     - taps padded 4 stages; nominal clk skew through the hierarchy 97.9 ps at SS, 95.2 ps at FF; setup +2.0 ps,
+       hold +10.2 ps at SS and -1.1 ps at FF (one endpoint); 44 trunk and tap cells, 1,242 from the tree builder,
+       750 padding, 5,596 hold buffers
+   * - Pin access
+     - 6 minutes 35 seconds
+   * - Global route (FastRoute, 30 congestion iterations)
+     - about an hour; 146 of overflow in 144 gcells (``route_congestion.rpt``)
+   * - Timing at the global route's parasitics
+     - setup -205.8 ps; hold -231.1 ps at SS and -246.3 ps at FF for clk, -112.0 ps at FF for axil_clk
+
+The hold and setup figures come from two trunk segments that the global route sent round congestion in the spine:
+``clk_south_6`` has 314 um of guides for 41 um between its buffers, and ``axil_clk_trunk_3`` 311 um. The first
+loads its buffer with 46 fF and puts 116 ps into the clock of the bottom row's spine registers, whose launching
+neighbours hang from the trunk higher up. Every other trunk segment has at most 2.2 times its span. The trunk
+needs its tracks before the buses take them (a pre-route or a reserved track), which the flow does not do yet.
+
+The detailed route was started on this global route. It had not ended at the commit of this record; its first
+pass reported 6,218 violations at 30% and 11,010 at 60%.
