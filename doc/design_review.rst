@@ -41,9 +41,15 @@ level and its ``+test`` name, with partition for the testbench
        the 4 um gaps. The partition now leaves M6 over its port band to the
        top, so the jogs onto the band's M7 can run anywhere along a
        partition, and the overflow fell to 9,923 (``runs/armyworm_me_groute.rst``,
-       section M6 over the port bands). The rest lies on M4 and M6 at the
-       inner corner and in detours through the gaps, so this finding stays
-       open.
+       section M6 over the port bands). The global router had been CUGR,
+       since FastRoute blocked M7 over each partition, the bands included.
+       With the partition's M6 obstruction given to FastRoute as top-level
+       obstructions (``flow/armyworm_me/fastroute.tcl``) the detours through
+       the gaps are gone and the route leaves 146 of overflow on the flow's
+       clock-tree database (``runs/armyworm_me_route.rst``). The finding stays
+       open until the detailed route ends clean: it had not ended at this
+       commit, and two clock trunk segments in the spine detour at the
+       global route.
    * - R2
      - Search points could fall outside the fetched window. With a 40-sample
        pan the zero vector lies at window x 72 (or -8), and its span reads

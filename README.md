@@ -19,29 +19,30 @@ cells coloured by unit (runs/search_partition_place.rst).*
 The design is **not signed off**. Both levels are synthesized at full size
 (8 partitions, 72 SRAMs), placed and given clock trees. The partition is
 routed to GDS with its views, and its whole `signoff run` on that layout
-passes 24 checks, among them equivalence, gate-level simulation, LVS, routing,
-DRC and IR (0.26% on both rails), and misses only hold (-9.0 ps at FF) and
-slew (235 pins, worst 630 ps) (runs/search_partition_signoff2.rst). The top
-is not routed: its global route still overflows, and a detailed-routing trial
-was stopped after almost three hours (runs/armyworm_me_groute.rst), so it has
-no GDS and no sign-off run. No figure below is a sign-off pass. The RTL is
-frozen at commit `0eb1729`. Figures come from the commits named in the table
-and in the records in `runs/`; the partition's layout comes from the flow of
-commit `1a73dab`, with its threshold swaps put into the routed database by the
-ECO's second session (commit `1e2e8b1`).
+passes 26 checks, among them equivalence, gate-level simulation, LVS, routing,
+DRC and IR (0.26% on both rails), and misses hold (-9.6 ps at FF on 41
+endpoints), slew (4 pins, worst 350 ps) and clock slew (3 pins at 82.3 ps)
+(runs/search_partition_route3.rst). The top's global route now leaves 146 of
+overflow, against 9,923 before (runs/armyworm_me_route.rst), but its detailed
+route had not ended at this commit, so the top has no GDS and no sign-off run.
+No figure below is a sign-off pass. The RTL is frozen at commit `0eb1729`.
+Figures come from the commits named in the table and in the records in
+`runs/`; the partition's layout comes from the routing stage of commit
+`98592ef` with the ECO of commit `db3b959`, and its sign-off figures from the
+run recorded at commit `f930594`.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off (+1.5 ps), after the threshold-swap ECO took the flow's -65.3 ps to -7.95 ps (`1a73dab`); top after its clock tree +4.6 ps with placement parasitics, on a trial abstract | runs/search_partition_signoff2.rst, runs/search_partition_reroute.rst, runs/armyworm_me_groute.rst |
-| Hold at SS and FF | 0 ps | partition in sign-off -6.8 ps SS, -9.0 ps FF on 21 endpoints (over); top after its clock tree +10.2 ps SS, +2.1 ps FF (trial) | same records |
-| Slew | 320 ps at SS (Liberty) | partition in sign-off 235 pins over at SS, worst 630 ps (over) | runs/search_partition_signoff2.rst |
+| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off (+1.7 ps), after the threshold-swap ECO took the flow's -106.1 ps to -0.9 ps (`db3b959`); top after its clock tree +2.0 ps with placement parasitics, -205.8 ps at its global route (two detoured trunk segments) | runs/search_partition_route3.rst, runs/armyworm_me_route.rst |
+| Hold at SS and FF | 0 ps | partition in sign-off met at SS, -9.6 ps at FF on 41 endpoints (over); top after its clock tree +10.2 ps SS, -1.1 ps FF on one endpoint, -246.3 ps FF at its global route | same records |
+| Slew | 320 ps at SS (Liberty); clock 60 ps | partition in sign-off 4 pins over at SS, worst 350 ps (235 before); clock slew 82.3 ps on 3 pins at TT (over) | runs/search_partition_route3.rst |
 | Uncertainty | 25 ps setup, 8 ps hold | in the SDCs of both modes | constraints/ |
 | Port budgets | fetch 380, source 300, results 335, AXI4-Lite 840 ps | in the SDC through `at_mean_arrival`, met at placement | runs/armyworm_me_srcport.rst |
-| Partition utilization | 53% | 52.3% routed (`1a73dab`) | runs/search_partition_reroute.rst |
-| Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`); the global route overflows by 9,923 with the port bands open | runs/armyworm_me_groute.rst |
-| SLVT share | at most 28% a level | partition 18.1% after the ECO (`1a73dab`), top 18.7% after its clock tree (`make check-slvt`) | scripts/check_slvt.tcl |
-| Clock skew through the hierarchy | 100 ps | top tree 136.4 ps nominal at SS against the partition model on the band placement (trial, over); 152.9 ps in a trial of the flat check on earlier clock-tree databases | runs/armyworm_me_groute.rst, runs/armyworm_me_cts.rst |
-| Static IR at the virus power | partition 0.4%, top 2.0% | partition 0.26% on VDD and VSS in sign-off, with the row-end straps (0.92% before them); top early run 0.40% at the partitions and 0.60% at the worst cell (`d9a40a9`) | runs/search_partition_signoff2.rst, runs/armyworm_me_ir_early.rst |
+| Partition utilization | 53% | 52.6% routed (`98592ef`) | runs/search_partition_route3.rst |
+| Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`); the global route leaves 146 of overflow (FastRoute, `313ef6e`) | runs/armyworm_me_route.rst |
+| SLVT share | at most 28% a level | partition 17.9% after the ECO (`db3b959`), top 17.4% after its clock tree (`313ef6e`, `make check-slvt`) | scripts/check_slvt.tcl |
+| Clock skew through the hierarchy | 100 ps | top tree 97.9 ps nominal at SS, 95.2 ps at FF against the partition model, with placement parasitics (`313ef6e`); not yet on routed views | runs/armyworm_me_route.rst |
+| Static IR at the virus power | partition 0.4%, top 2.0% | partition 0.26% on VDD and VSS in sign-off (runs/search_partition_route3.rst; 0.92% before the row-end straps); top early run 0.40% at the partitions and 0.60% at the worst cell (`d9a40a9`) | runs/search_partition_route3.rst, runs/armyworm_me_ir_early.rst |
 | Search of one block, two references | 4,800 cycles | 4,335 cycles (`FIGURE search_cycles`) | partition bench, `test=virus` |
 | Block rate | one per 600 cycles | 389 cycles a block (`FIGURE cycles_per_block`) | top bench, `test=virus` |
 | Partition size | about 25,000 cells | 24,457 synthesized at CANDIDATES 6 (29,070 at 8) | runs/search_partition_place.rst |
@@ -54,13 +55,13 @@ placement and clock tree of both levels, the partition's routing, ECO, GDS,
 extraction, views and IR (0.26%), and the project's own checks: floorplan and scan
 targets, scan shift, four-state reset, SLVT share and channel widths.
 
-What is open: the partition's hold and slew misses after routing (the
-routing stage of commit `98592ef` repairs slew and hold at the global route
-again; it was not run to the end); the top's global-route overflow (review
-finding R1), its detailed route, GDS, extraction and sign-off; the top tree's
-skew; flat timing and skew through the hierarchy on routed views; and
-`make handoff`, which needs the top. The open items stand in
-`signoff/pending`.
+What is open: the partition's hold, slew and clock-slew misses after
+routing (hold and clock slew come from the clock tree's placement at the port
+edge and in the row aligner, so they need a new tree and route); the top's
+detailed route, GDS, extraction and sign-off (review finding R1 is met at the
+global route, with 146 of overflow, but two clock trunk segments detour there);
+flat timing and skew through the hierarchy on routed views; and `make
+handoff`, which needs the top. The open items stand in `signoff/pending`.
 
 ## Building and testing
 
