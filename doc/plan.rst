@@ -642,6 +642,15 @@ signoff`` rebuilds every level from a clean checkout to GDS and runs the
 command and these scripts. Until one such run passes at every level, each miss
 stands in ``signoff/pending`` with its figure.
 
+A known weakness of the partition bench: the mutants check passes, but two of
+its mutants survive, ``u_sequencer.generate_toggle`` stuck at 1 and inverted
+(``rtl/search_sequencer.sv``), in the partition's whole sign-off run recorded
+in ``runs/search_partition_route3.rst``. Both change only which reference's
+group goes first when both are ready, which ``doc/search.rst`` (Pipeline and
+interleave) says changes timing only. The bench checks each block's results
+and the longest search against 4,800 cycles, not the alternation itself, so a
+check of the order of groups is still to be written.
+
 RTL freeze
 ~~~~~~~~~~
 
