@@ -117,5 +117,35 @@ loads its buffer with 46 fF and puts 116 ps into the clock of the bottom row's s
 neighbours hang from the trunk higher up. Every other trunk segment has at most 2.2 times its span. The trunk
 needs its tracks before the buses take them (a pre-route or a reserved track), which the flow does not do yet.
 
-The detailed route was started on this global route. It had not ended at the commit of this record; its first
-pass reported 6,218 violations at 30% and 11,010 at 60%.
+The detailed route was started on this global route and stopped in its second pass, after 1 hour 35 minutes, since
+the global route was to change (next section) and the passes were too slow to end in the session::
+
+    [INFO DRT-0199]   Number of violations = 24352.        (first pass, about 58 minutes)
+    Completing 60% with 14087 violations.                  (second pass, after 36 minutes)
+    elapsed time = 00:36:17, memory = 21738.91 (MB).
+
+The partition's first pass, for comparison, left 9,996 and its second 1,521. The second pass spent 15 minutes on
+each of the stretches from 10 to 20% and from 30 to 40% of its work, which is where the spine's crowded sections lie.
+
+Clock trunk first
+-----------------
+
+FastRoute skips special nets. A trial on the flow's clock-tree database (commit ``4b25f16``, 3 threads) therefore
+routed the 44 trunk, tap and feed nets alone, with every other net marked special, and then every other net with
+the trunk marked special, so that the trunk's guides of the first pass stayed in the database::
+
+    38606 nets held back
+    phase 1 took 14 s
+    trunk alone: worst trunk detour 1.24 times its span (clk_registers)
+    44 trunk nets held as routed
+    phase 2 took 3493 s
+    after the rest: worst trunk detour 1.24 times its span (clk_registers)
+    signal nets without guides: 0
+
+The second pass left 163 of overflow in 162 gcells, against 146 for the single route, and ``clk_south_6`` and
+``axil_clk_trunk_3`` now run straight. An incremental route of the other nets after the trunk's was tried first and
+crashed (``grt::GlobalRouter::addDirtyNet``), since the router had never held those nets. ``route.tcl`` now routes
+this way (``global_route_trunk_first`` in ``fastroute.tcl``, which also fails the stage if a net with two cell pins
+has no guides or a trunk net runs over twice its span). The global-route timing report is gone from the stage,
+since the trunk's routes of the first pass are no longer in the router's memory. This routing stage was started in
+the flow at the commit that adds it; its detailed route has not been run to the end.

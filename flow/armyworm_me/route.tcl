@@ -1,4 +1,4 @@
-# Armyworm-ME top routing: global route, repair at its parasitics, detailed route
+# Armyworm-ME top routing: global route with the clock trunk first, then detailed route
 
 # Both corners in one session, so that hold is repaired where it is shortest
 set ::env(FLOW_CORNERS) {SS FF}
@@ -15,17 +15,6 @@ read_sdc constraints/armyworm_me.func.sdc
 read_sdc constraints/armyworm_me.scan.sdc
 set_propagated_clock [all_clocks]
 
-proc report_slack {title} {
-    global corners
-    puts "timing $title"
-    report_worst_slack -max
-    report_tns
-    foreach corner $corners {
-        puts "hold at $corner"
-        report_checks -path_delay min -scenes $corner -format slack_only
-    }
-}
-
 # FastRoute, with the partitions' M6 obstruction moved to the top (fastroute.tcl)
 source flow/armyworm_me/fastroute.tcl
 partition_m6_to_top
@@ -36,14 +25,13 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M7 0.10
 
 pin_access
-global_route -congestion_iterations 30 -allow_congestion \
-    -congestion_report_file $::env(TOP_BUILD)/route_congestion.rpt
-estimate_parasitics -global_routing
-report_slack "at global route"
+global_route_trunk_first 30 $::env(TOP_BUILD)/route_congestion.rpt
 
-# No repair here. Timing was repaired at the clock tree with placement parasitics, and an incremental global route
-# after repair ran for over 45 minutes on the partition, whose route needs fewer congestion iterations than this
-# one. What the extracted wires leave is for an ECO stage.
+# No repair and no timing report here. Timing was repaired at the clock tree with placement parasitics, and an
+# incremental global route after repair ran for over 45 minutes on the partition, whose route needs fewer congestion
+# iterations than this one. The trunk's routes of the first pass are no longer in the router's memory (their guides
+# are in the database), so the global route's parasitics would miss them. Timing is read on the extracted wires in
+# the final stage, and what they leave is for an ECO stage.
 
 write_guides $::env(TOP_BUILD)/route.guide
 write_db $::env(TOP_BUILD)/route_global.odb
