@@ -47,9 +47,9 @@ level and its ``+test`` name, with partition for the testbench
        obstructions (``flow/armyworm_me/fastroute.tcl``) the detours through
        the gaps are gone and the route leaves 146 of overflow on the flow's
        clock-tree database (``runs/armyworm_me_route.rst``). The finding stays
-       open until the detailed route ends clean: it had not ended at this
-       commit, and two clock trunk segments in the spine detour at the
-       global route.
+       open until a detailed route ends clean: the first was stopped in its
+       second pass, and the routing stage now routes the clock trunk before
+       the buses, since two trunk segments in the spine detoured.
    * - R2
      - Search points could fall outside the fetched window. With a 40-sample
        pan the zero vector lies at window x 72 (or -8), and its span reads

@@ -130,7 +130,7 @@ each of the stretches from 10 to 20% and from 30 to 40% of its work, which is wh
 Clock trunk first
 -----------------
 
-FastRoute skips special nets. A trial on the flow's clock-tree database (commit ``4b25f16``, 3 threads) therefore
+FastRoute skips special nets. A trial on the flow's clock-tree database (the clock-tree stage of commit ``313ef6e``, 3 threads) therefore
 routed the 44 trunk, tap and feed nets alone, with every other net marked special, and then every other net with
 the trunk marked special, so that the trunk's guides of the first pass stayed in the database::
 

@@ -23,8 +23,9 @@ passes 26 checks, among them equivalence, gate-level simulation, LVS, routing,
 DRC and IR (0.26% on both rails), and misses hold (-9.6 ps at FF on 41
 endpoints), slew (4 pins, worst 350 ps) and clock slew (3 pins at 82.3 ps)
 (runs/search_partition_route3.rst). The top's global route now leaves 146 of
-overflow, against 9,923 before (runs/armyworm_me_route.rst), but its detailed
-route had not ended at this commit, so the top has no GDS and no sign-off run.
+overflow, against 9,923 before (runs/armyworm_me_route.rst), but no detailed
+route of the top has ended (one was stopped in its second pass), so the top
+has no GDS and no sign-off run.
 No figure below is a sign-off pass. The RTL is frozen at commit `0eb1729`.
 Figures come from the commits named in the table and in the records in
 `runs/`; the partition's layout comes from the routing stage of commit
@@ -59,7 +60,8 @@ What is open: the partition's hold, slew and clock-slew misses after
 routing (hold and clock slew come from the clock tree's placement at the port
 edge and in the row aligner, so they need a new tree and route); the top's
 detailed route, GDS, extraction and sign-off (review finding R1 is met at the
-global route, with 146 of overflow, but two clock trunk segments detour there);
+global route, with 146 of overflow; the routing stage now routes the clock
+trunk first, since two trunk segments detoured in a single route);
 flat timing and skew through the hierarchy on routed views; and `make
 handoff`, which needs the top. The open items stand in `signoff/pending`.
 
