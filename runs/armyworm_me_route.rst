@@ -130,9 +130,10 @@ each of the stretches from 10 to 20% and from 30 to 40% of its work, which is wh
 Clock trunk first
 -----------------
 
-FastRoute skips special nets. A trial on the flow's clock-tree database (the clock-tree stage of commit ``313ef6e``, 3 threads) therefore
-routed the 44 trunk, tap and feed nets alone, with every other net marked special, and then every other net with
-the trunk marked special, so that the trunk's guides of the first pass stayed in the database::
+FastRoute skips special nets. A trial on the flow's clock-tree database (the clock-tree stage of commit
+``313ef6e``, 3 threads) therefore routed the 44 trunk, tap and feed nets alone, with every other net marked
+special, and then every other net with the trunk marked special, so that the trunk's guides of the first pass
+stayed in the database::
 
     38606 nets held back
     phase 1 took 14 s
