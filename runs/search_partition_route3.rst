@@ -103,6 +103,12 @@ What is left, read from the layout:
   x = 117 um with 110 um of wire. The tree builder put them in one cluster with registers 60 um away.
 - Slew. Four pins, the worst on the source buffer at 350 ps; the other three are 1 to 2 ps over.
 
+A clock-tree trial from the same placement, with ``-sink_clustering_max_diameter 30`` and ``repair_clock_nets
+-max_wire_length 50`` (separate build folder, placement parasitics), brought the longest clock net's half-perimeter
+from 170 um (the SRAM branch, long on purpose) and 140 um (a row-aligner leaf) down to 80 um, but left setup at
+-8.6 ps after repair against +10.4 ps, with 4,259 hold buffers against 4,157. It was not taken; the long leaves at
+the port edge and in the row aligner need a narrower fix.
+
 Not done: a buffer ECO for hold (it needs a global and detailed route of the touched nets, which took over 40
 minutes for 174 buffers in the routing stage) and a new clock tree.
 
