@@ -106,8 +106,12 @@ What is left, read from the layout:
 A clock-tree trial from the same placement, with ``-sink_clustering_max_diameter 30`` and ``repair_clock_nets
 -max_wire_length 50`` (separate build folder, placement parasitics), brought the longest clock net's half-perimeter
 from 170 um (the SRAM branch, long on purpose) and 140 um (a row-aligner leaf) down to 80 um, but left setup at
--8.6 ps after repair against +10.4 ps, with 4,259 hold buffers against 4,157. It was not taken; the long leaves at
-the port edge and in the row aligner need a narrower fix.
+-8.6 ps after repair against +10.4 ps, with 4,259 hold buffers against 4,157. It was not taken. A second trial kept the clusters and
+repaired only the register tree's wires over 50 um, before the SRAM branch is hung on it (8 long wires): the
+longest register-tree net fell to 127 um and the port-edge leaves of ``beat_clk`` were split, setup after repair
+was +8.2 ps, but hold before repair was -105.0 ps (against -64.7 ps) on the source SRAM's write data, and its
+repair added 3.8% of area against 2.7%, which the 53% utilization cannot take. The long leaves at the port edge
+and in the row aligner still need a narrower fix.
 
 Not done: a buffer ECO for hold (it needs a global and detailed route of the touched nets, which took over 40
 minutes for 174 buffers in the routing stage) and a new clock tree.
