@@ -1,8 +1,10 @@
 # Top-level pictures: openroad -python -exit scripts/top_picture.py KIND DATABASE PNG [DATA]
-# KIND is placement (cells by unit), congestion (the global route's worst layer in each gcell) or ir (the drop at
-# each instance in the early IR run's voltage file, DATA, against the top's 2.0%).
+# KIND is placement (cells by unit), congestion (the global route's worst layer in each gcell), ir (the drop at
+# each instance in the early IR run's voltage file, DATA, against the top's 2.0%) or violations (the detailed
+# router's markers in its report, DATA, one square each, coloured by layer).
 
 import csv
+import re
 import struct
 import sys
 import zlib
@@ -10,9 +12,9 @@ import zlib
 import numpy
 import odb
 
-start = next(index for index, word in enumerate(sys.argv) if word in ("placement", "congestion", "ir"))
+start = next(index for index, word in enumerate(sys.argv) if word in ("placement", "congestion", "ir", "violations"))
 kind, database, image = sys.argv[start:start + 3]
-data = sys.argv[start + 3] if kind == "ir" else None
+data = sys.argv[start + 3] if kind in ("ir", "violations") else None
 db = odb.dbDatabase.create()
 odb.read_db(db, database)
 block = db.getChip().getBlock()
@@ -101,6 +103,28 @@ elif kind == "ir":
         else:
             x, y = float(row["X location"]) * dbu, float(row["Y location"]) * dbu
             picture[pixels(x - dbu, y - dbu, x + dbu, y + dbu)] = heat(drop / budget)
+
+elif kind == "violations":
+    # Markers of the detailed router's report: "bbox = ( x1, y1 ) - ( x2, y2 ) on Layer M2", in um. Every marker
+    # line must be read, and a report with none is an error, since the picture would show a clean layout.
+    colours = {"M1": (120, 120, 120), "M2": (31, 119, 180), "M3": (44, 160, 44), "M4": (255, 127, 14),
+               "M5": (214, 39, 40), "M6": (148, 103, 189), "M7": (140, 86, 75)}
+    pattern = re.compile(r"bbox = \( *(-?[0-9.]+), *(-?[0-9.]+) *\) - \( *(-?[0-9.]+), *(-?[0-9.]+) *\) on Layer (\S+)")
+    markers = 0
+    with open(data) as stream:
+        for line in stream:
+            if "bbox" not in line:
+                continue
+            found = pattern.search(line)
+            if not found:
+                sys.exit(f"violations: marker line not read: {line.strip()}")
+            x1, y1, x2, y2 = (float(value) * dbu for value in found.groups()[:4])
+            x, y = (x1 + x2) / 2, (y1 + y2) / 2
+            picture[pixels(x - dbu, y - dbu, x + dbu, y + dbu)] = colours.get(found.group(5), (0, 0, 0))
+            markers += 1
+    if not markers:
+        sys.exit(f"violations: no markers in {data}")
+    print(f"violations: {markers} markers drawn")
 
 # Outline of the L
 corners = [(0, 0), (die.xMax(), 0), (die.xMax(), half_height), (half_width, half_height), (half_width, die.yMax()),

@@ -1,36 +1,34 @@
-# Armyworm-ME top fill, netlist, GDS with the partitions merged in, and extraction
+# Armyworm-ME top final stage, first session: fill, then a DEF of the filled layout. A second session builds the final
+# database from that DEF with the partition's current LEF (final_db.tcl), and a third writes the netlist, the GDS
+# with the partitions merged in and the parasitics (final_out.tcl).
 
-set ::env(FLOW_CORNERS) {SS FF}
 set top_input route.odb
 source flow/armyworm_me/load.tcl
 source flow/common/finish.tcl
-set flavours {L R SL}
 
-fill_rows $flavours
-
-write_db $::env(TOP_BUILD)/final.odb
-write_def $::env(TOP_BUILD)/final.def
-write_logical_netlist $::env(TOP_BUILD)/final.v
-stream_gds armyworm_me $::env(TOP_BUILD)/final.def $::env(TOP_BUILD)/final.gds $::env(TOP_BUILD)/final.lyt $flavours \
-    [list $::env(TOP_PARTITION_LEF)] [list $::env(TOP_PARTITION_GDS)]
-
-# Parasitics. The kit gives one set of extraction rules for every corner, so the slow and fast files hold the same
-# extraction.
-extract_and_read $::env(TOP_BUILD)/final
-set ::clock_tree_built 1
-read_sdc constraints/armyworm_me.func.sdc
-read_sdc constraints/armyworm_me.scan.sdc
-set_propagated_clock [all_clocks]
-
-report_tns
-foreach corner $corners {
-    puts "setup at $corner"
-    report_checks -path_delay max -scenes $corner -format slack_only
-    puts "hold at $corner"
-    report_checks -path_delay min -scenes $corner -format slack_only
+# The routing stages put each partition's M6 obstruction at the top as well (fastroute.tcl); those copies go, since
+# the master keeps its own.
+set m6 [[ord::get_db_tech] findLayer M6]
+set removed 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $m6} {
+        continue
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "search_partition"} {
+            continue
+        }
+        set outline [$inst getBBox]
+        if {[$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax] && [$box yMin] >= [$outline yMin] \
+                && [$box yMax] <= [$outline yMax]} {
+            odb::dbObstruction_destroy $obstruction
+            incr removed
+            break
+        }
+    }
 }
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
-    -format full_clock_expanded > $::env(TOP_BUILD)/final_timing.rpt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
-    -format full_clock_expanded >> $::env(TOP_BUILD)/final_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "top-level M6 obstructions over the partitions removed: $removed"
+
+fill_rows {L R SL}
+write_def $::env(TOP_BUILD)/final_fill.def
