@@ -110,22 +110,49 @@ top-cts: top-place
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/cts.log flow/armyworm_me/cts.tcl && \
 	  $(TOP_REDO) write $(TOP_BUILD)/cts.stamp $(TOP_SETTINGS) $(TOP_BUILD)/place.stamp flow/armyworm_me/cts.tcl $(TOP_SDC); }
 
-# Routing from the clock tree, then fill, netlist, GDS with the partition's merged in, and parasitics
-.PHONY: top-route top-final
-top-route: top-cts
-	@$(TOP_REDO) check $(TOP_BUILD)/route.stamp --output $(TOP_BUILD)/route.odb $(TOP_SETTINGS) \
-	  $(TOP_BUILD)/cts.stamp flow/armyworm_me/route.tcl flow/armyworm_me/fastroute.tcl flow/common/finish.tcl $(TOP_SDC) || { \
-	  $(TOP_OPENROAD) -log $(TOP_BUILD)/route.log flow/armyworm_me/route.tcl && \
-	  $(TOP_REDO) write $(TOP_BUILD)/route.stamp $(TOP_SETTINGS) $(TOP_BUILD)/cts.stamp flow/armyworm_me/route.tcl \
-	    flow/armyworm_me/fastroute.tcl flow/common/finish.tcl $(TOP_SDC); }
+# Routing from the clock tree: the global route with the trunk first, then the detailed route on its guides, each a
+# stage of its own, so that the detailed route can be run again without the hour of global route. The detailed
+# router's passes and threads are settings of its stage alone.
+TOP_DROUTE_PASSES ?= 3
+TOP_DROUTE_THREADS ?= 10
+.PHONY: top-route-global top-route top-final
+top-route-global: top-cts
+	@$(TOP_REDO) check $(TOP_BUILD)/route_global.stamp --output $(TOP_BUILD)/route_global.odb $(TOP_SETTINGS) \
+	  $(TOP_BUILD)/cts.stamp flow/armyworm_me/route_global.tcl flow/armyworm_me/fastroute.tcl $(TOP_SDC) || { \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/route_global.log flow/armyworm_me/route_global.tcl && \
+	  $(TOP_REDO) write $(TOP_BUILD)/route_global.stamp $(TOP_SETTINGS) $(TOP_BUILD)/cts.stamp \
+	    flow/armyworm_me/route_global.tcl flow/armyworm_me/fastroute.tcl $(TOP_SDC); }
 
+TOP_DROUTE_SETTINGS := --setting "$(TOP_DONT_USE)" --setting "passes $(TOP_DROUTE_PASSES) threads $(TOP_DROUTE_THREADS)"
+top-route: top-route-global
+	@$(TOP_REDO) check $(TOP_BUILD)/route.stamp --output $(TOP_BUILD)/route.odb $(TOP_DROUTE_SETTINGS) \
+	  $(TOP_BUILD)/route_global.stamp flow/armyworm_me/route.tcl || { \
+	  TOP_DROUTE_PASSES=$(TOP_DROUTE_PASSES) $(subst -threads $(TOP_THREADS),-threads $(TOP_DROUTE_THREADS),$(TOP_OPENROAD)) \
+	    -log $(TOP_BUILD)/route.log flow/armyworm_me/route.tcl && \
+	  $(TOP_REDO) write $(TOP_BUILD)/route.stamp $(TOP_DROUTE_SETTINGS) $(TOP_BUILD)/route_global.stamp \
+	    flow/armyworm_me/route.tcl; }
+
+# The partition's views that the final stage and the top's own views take: those that sign-off reads. In a clean
+# build they are the ones that the top was built with; after the partition is routed again, its abstract may differ
+# from the one the top was placed with in its obstructions' extent and its timing, and the final stage takes the new.
+TOP_VIEW_PARTITION_LEF ?= build/search_partition/search_partition.lef
+TOP_VIEW_PARTITION_LIB ?= build/search_partition/search_partition_SS.lib
+TOP_VIEW_PARTITION_LIBS := $(foreach corner,SS TT FF,$(TOP_VIEW_PARTITION_LIB:_SS.lib=_$(corner).lib))
+TOP_OPENROAD_VIEWS = $(subst TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) TOP_PARTITION_LIB=$(TOP_PARTITION_LIB),\
+	TOP_PARTITION_LEF=$(TOP_VIEW_PARTITION_LEF) TOP_PARTITION_LIB=$(TOP_VIEW_PARTITION_LIB),$(TOP_OPENROAD))
+
+# Fill and a DEF, the final database from it with the partition's LEF, then netlist, GDS and parasitics
 TOP_FINAL := $(addprefix $(TOP_BUILD)/,final.gds final.v final.SS.spef final.FF.spef)
+TOP_FINAL_INPUTS := $(TOP_BUILD)/route.stamp flow/armyworm_me/final.tcl flow/armyworm_me/final_db.tcl \
+	flow/armyworm_me/final_out.tcl flow/common/finish.tcl $(TOP_PARTITION_GDS) $(TOP_VIEW_PARTITION_LEF) \
+	$(TOP_VIEW_PARTITION_LIBS) $(TOP_SDC)
 top-final: top-route
 	@$(TOP_REDO) check $(TOP_BUILD)/final.stamp --output $(TOP_BUILD)/final.odb $(addprefix --output ,$(TOP_FINAL)) \
-	  $(TOP_SETTINGS) $(TOP_BUILD)/route.stamp flow/armyworm_me/final.tcl flow/common/finish.tcl $(TOP_PARTITION_GDS) $(TOP_SDC) || { \
+	  $(TOP_SETTINGS) $(TOP_FINAL_INPUTS) || { \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/final.log flow/armyworm_me/final.tcl && \
-	  $(TOP_REDO) write $(TOP_BUILD)/final.stamp $(TOP_SETTINGS) $(TOP_BUILD)/route.stamp flow/armyworm_me/final.tcl \
-	    flow/common/finish.tcl $(TOP_PARTITION_GDS) $(TOP_SDC); }
+	  $(TOP_OPENROAD_VIEWS) -log $(TOP_BUILD)/final_db.log flow/armyworm_me/final_db.tcl && \
+	  $(TOP_OPENROAD_VIEWS) -log $(TOP_BUILD)/final_out.log flow/armyworm_me/final_out.tcl && \
+	  $(TOP_REDO) write $(TOP_BUILD)/final.stamp $(TOP_SETTINGS) $(TOP_FINAL_INPUTS); }
 
 # The top's own views, one corner a session
 .PHONY: top-abstract
@@ -133,7 +160,7 @@ top-abstract: top-final
 	@outputs="--output $(TOP_BUILD)/armyworm_me.lef $(foreach corner,SS TT FF,--output $(TOP_BUILD)/armyworm_me_$(corner).lib)"; \
 	$(TOP_REDO) check $(TOP_BUILD)/abstract.stamp $$outputs $(TOP_SETTINGS) $(TOP_BUILD)/final.stamp flow/armyworm_me/abstract.tcl $(TOP_SDC) || { \
 	  for corner in SS TT FF; do \
-	    FLOW_CORNERS=$$corner $(TOP_OPENROAD) -log $(TOP_BUILD)/abstract_$$corner.log flow/armyworm_me/abstract.tcl || exit 1; \
+	    FLOW_CORNERS=$$corner $(TOP_OPENROAD_VIEWS) -log $(TOP_BUILD)/abstract_$$corner.log flow/armyworm_me/abstract.tcl || exit 1; \
 	  done && \
 	  $(TOP_REDO) write $(TOP_BUILD)/abstract.stamp $(TOP_SETTINGS) $(TOP_BUILD)/final.stamp flow/armyworm_me/abstract.tcl $(TOP_SDC); }
 

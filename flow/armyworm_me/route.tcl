@@ -1,47 +1,74 @@
-# Armyworm-ME top routing: global route with the clock trunk first, then detailed route
+# Armyworm-ME top detailed route on the global route's guides (route_global.tcl)
 
-# Both corners in one session, so that hold is repaired where it is shortest
-set ::env(FLOW_CORNERS) {SS FF}
-set top_input cts.odb
+set top_input route_global.odb
 source flow/armyworm_me/load.tcl
-source flow/common/finish.tcl
 
-# Port budgets against the built tree, with the clock stage's estimate in place while the constraints pick their
-# reference registers
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc constraints/armyworm_me.func.sdc
-read_sdc constraints/armyworm_me.scan.sdc
-set_propagated_clock [all_clocks]
-
-# FastRoute, with the partitions' M6 obstruction moved to the top (fastroute.tcl)
-source flow/armyworm_me/fastroute.tcl
-partition_m6_to_top
+# The guides are in the database. The partitions' M6 obstruction already stands at the top (fastroute.tcl), and the
+# layers are those of the global route.
 set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-# M7 holds through wires only, in the spine and over the port bands, with no pins to reach, so less of it is kept
-# back.
-set_global_routing_layer_adjustment M7 0.10
 
-pin_access
-global_route_trunk_first 30 $::env(TOP_BUILD)/route_congestion.rpt
+# Ports onto the routing tracks. The floorplan put each row of ports at a pitch of 0.288 um (six tracks) from a start
+# that is not on a track, so 617 of the 717 ports lie 12 to 36 nm off their layer's track grid (DRT-0421 in the
+# global route's pin access), and the router would reach each one off the grid. Each pin moves along its edge to the
+# nearest track of its layer, at most half a track pitch (24 nm on M4 and M5); the global route's guides stay in the
+# same gcell.
+proc snap_ports_to_tracks {} {
+    global block dbu
+    set moved 0
+    set largest 0
+    foreach port [$block getBTerms] {
+        if {[$port getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach pin [$port getBPins] {
+            set boxes [$pin getBoxes]
+            if {[llength $boxes] != 1} {
+                error "port [$port getName] has [llength $boxes] shapes in one pin; one is expected"
+            }
+            set box [lindex $boxes 0]
+            set layer [$box getTechLayer]
+            set grid [$block findTrackGrid $layer]
+            # Horizontal layers have their tracks along y, vertical ones along x
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                lassign [$grid getGridPatternY 0] origin count step
+                set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+            } else {
+                lassign [$grid getGridPatternX 0] origin count step
+                set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+            set shift [expr {$origin + round(double($centre - $origin) / $step) * $step - $centre}]
+            if {$shift == 0} {
+                continue
+            }
+            set status [$pin getPlacementStatus]
+            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            odb::dbBPin_destroy $pin
+            set pin [odb::dbBPin_create $port]
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                odb::dbBox_create $pin $layer [lindex $rect 0] [expr {[lindex $rect 1] + $shift}] [lindex $rect 2] \
+                    [expr {[lindex $rect 3] + $shift}]
+            } else {
+                odb::dbBox_create $pin $layer [expr {[lindex $rect 0] + $shift}] [lindex $rect 1] \
+                    [expr {[lindex $rect 2] + $shift}] [lindex $rect 3]
+            }
+            $pin setPlacementStatus $status
+            incr moved
+            set largest [expr {max($largest, abs($shift))}]
+        }
+    }
+    puts [format "ports onto tracks: %d pins moved, at most %.3f um" $moved [expr {$largest / double($dbu)}]]
+    if {$largest > 24} {
+        error "a port moved over half a track pitch"
+    }
+}
+snap_ports_to_tracks
 
-# No repair and no timing report here. Timing was repaired at the clock tree with placement parasitics, and an
-# incremental global route after repair ran for over 45 minutes on the partition, whose route needs fewer congestion
-# iterations than this one. The trunk's routes of the first pass are no longer in the router's memory (their guides
-# are in the database), so the global route's parasitics would miss them. Timing is read on the extracted wires in
-# the final stage, and what they leave is for an ECO stage.
-
-write_guides $::env(TOP_BUILD)/route.guide
-write_db $::env(TOP_BUILD)/route_global.odb
-
-# The detailed router stops after 20 passes at the latest, and the violations that remain are counted in the log
-# and in route_drc.rpt.
+# The detailed router stops after its last pass (TOP_DROUTE_PASSES) at the latest; the violations that remain are
+# counted in the log and in route_drc.rpt.
 detailed_route \
     -output_drc $::env(TOP_BUILD)/route_drc.rpt \
-    -drc_report_iter_step 4 \
-    -droute_end_iter 20 \
+    -drc_report_iter_step 1 \
+    -droute_end_iter $::env(TOP_DROUTE_PASSES) \
     -verbose 1
 
 check_supplies

@@ -1,0 +1,37 @@
+# Armyworm-ME top global route: the clock trunk first, then every other net, with the guides kept in the database for
+# the detailed route (route.tcl)
+
+# Both corners in one session, as at the clock tree
+set ::env(FLOW_CORNERS) {SS FF}
+set top_input cts.odb
+source flow/armyworm_me/load.tcl
+
+# Port budgets against the built tree, with the clock stage's estimate in place while the constraints pick their
+# reference registers
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/armyworm_me.func.sdc
+read_sdc constraints/armyworm_me.scan.sdc
+set_propagated_clock [all_clocks]
+
+# FastRoute, with the partitions' M6 obstruction moved to the top (fastroute.tcl)
+source flow/armyworm_me/fastroute.tcl
+partition_m6_to_top
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+# M7 holds through wires only, in the spine and over the port bands, with no pins to reach, so less of it is kept
+# back.
+set_global_routing_layer_adjustment M7 0.10
+
+pin_access
+global_route_trunk_first 30 $::env(TOP_BUILD)/route_congestion.rpt
+
+# No repair and no timing report here. Timing was repaired at the clock tree with placement parasitics, and an
+# incremental global route after repair ran for over 45 minutes on the partition, whose route needs fewer congestion
+# iterations than this one. The trunk's routes of the first pass are no longer in the router's memory (their guides
+# are in the database), so the global route's parasitics would miss them. Timing is read on the extracted wires in
+# the final stage, and what they leave is for an ECO stage.
+
+write_guides $::env(TOP_BUILD)/route.guide
+write_db $::env(TOP_BUILD)/route_global.odb
