@@ -33,6 +33,138 @@ clock_tree_synthesis \
   -buf_list [list BUFx12_ASAP7_75t_$flavour BUFx12f_ASAP7_75t_$flavour] \
   -sink_clustering_enable
 
+# Outliers that the tree builder leaves. In the routed partition of 98592ef, one clock buffer of the fill port stood
+# 14 um outside the leaf buffers it drives (its capture leaves came 60 ps late and hold failed at FF on
+# u_fill_port/write_data), one of the source buffer stood 42 um from all its registers, and one row-aligner leaf
+# joined three registers 50 um away to its own group (clock slew 82 ps at TT). Each tree buffer that stands outside
+# the box of its sinks is moved to the nearest point of that box, and the registers of a leaf that lie in a group
+# over 30 um from their buffer get a copy of it at their centre, fed from the buffer's input.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+proc pin_xy {pin} {
+  lassign [$pin getAvgXY] found x y
+  return [list $x $y]
+}
+proc tree_outliers {block microns} {
+  set moved 0
+  set split 0
+  set tree_nets {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    lappend tree_nets $net
+  }
+  # Buffers into the box of their sinks
+  foreach net $tree_nets {
+    set inst [[$net getFirstOutput] getInst]
+    set xs {}
+    set ys {}
+    foreach pin [clock_sinks $net] {
+      lassign [pin_xy $pin] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nx [expr {min(max($cx, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+    set ny [expr {min(max($cy, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+    if {abs($nx - $cx) + abs($ny - $cy) > 5 * $microns} {
+      $inst setLocation [expr {$x + $nx - $cx}] [expr {$y + $ny - $cy}]
+      incr moved
+    }
+  }
+  # Far groups of a leaf's registers
+  foreach net $tree_nets {
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    set registers {}
+    foreach pin [clock_sinks $net] {
+      set sink [$pin getInst]
+      if {![string match clkload* [$sink getName]] && ![string match clkbuf_* [$sink getName]]} {
+        lappend registers $pin
+      }
+    }
+    if {[llength $registers] < 2} {
+      continue
+    }
+    # Groups: registers within 20 um of one another, chained
+    set groups {}
+    foreach pin $registers {
+      lassign [pin_xy $pin] x y
+      set joined {}
+      set rest {}
+      foreach group $groups {
+        set near 0
+        foreach other $group {
+          lassign [pin_xy $other] ox oy
+          if {abs($ox - $x) + abs($oy - $y) <= 20 * $microns} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          lappend joined {*}$group
+        } else {
+          lappend rest $group
+        }
+      }
+      set groups [concat $rest [list [concat $joined [list $pin]]]]
+    }
+    if {[llength $groups] < 2} {
+      continue
+    }
+    lassign [pin_xy $driver] dx dy
+    set input [[$inst findITerm A] getNet]
+    set index 0
+    foreach group $groups {
+      set near 0
+      set sx 0
+      set sy 0
+      foreach pin $group {
+        lassign [pin_xy $pin] x y
+        if {abs($x - $dx) + abs($y - $dy) <= 30 * $microns} {
+          set near 1
+        }
+        incr sx $x
+        incr sy $y
+      }
+      if {$near} {
+        continue
+      }
+      set name "[$inst getName]_far$index"
+      incr index
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      $copy setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      $copy setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $output
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $output
+      }
+      incr split
+    }
+  }
+  puts "clock tree outliers: $moved buffers moved into the box of their sinks, $split far register groups given a copy of their buffer"
+}
+tree_outliers $block $microns
+
 # SRAM branch. The SRAMs sit far from the registers, and hung on the nearest
 # leaf they were clocked over 250 ps after them. They get a branch of their
 # own instead: a trunk buffer on the input of the register tree's root, and
