@@ -3,8 +3,7 @@
 set top_input route_global.odb
 source flow/armyworm_me/load.tcl
 
-# The guides are in the database. The partitions' M6 obstruction already stands at the top (fastroute.tcl), and the
-# layers are those of the global route.
+# The guides are in the database; the layers are those of the global route.
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Ports onto the routing tracks. The floorplan put each row of ports at a pitch of 0.288 um (six tracks) from a start
