@@ -42,11 +42,12 @@ level and its ``+test`` name, with partition for the testbench
        top, so the jogs onto the band's M7 can run anywhere along a
        partition, and the overflow fell to 9,923 (``runs/armyworm_me_groute.rst``,
        section M6 over the port bands). The global router had been CUGR,
-       since FastRoute blocked M7 over each partition, the bands included.
-       With the partition's M6 obstruction given to FastRoute as top-level
-       obstructions (``flow/armyworm_me/fastroute.tcl``) the detours through
-       the gaps are gone and the route leaves 146 of overflow on the flow's
-       clock-tree database (``runs/armyworm_me_route.rst``). The finding stays
+       since FastRoute had been seen to block M7 over each partition. With
+       FastRoute on the band-open abstract the detours through the gaps are
+       gone and the route leaves 146 of overflow on the flow's clock-tree
+       database (``runs/armyworm_me_route.rst``; the move of the M6
+       obstruction to the top that was credited for this had no effect, as
+       the same record shows). The finding stays
        open until a detailed route ends clean: the first was stopped in its
        second pass, and the routing stage now routes the clock trunk before
        the buses, since two trunk segments in the spine detoured.

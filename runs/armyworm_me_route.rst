@@ -1,4 +1,4 @@
-Top routing: FastRoute with the partitions' M6 obstruction at the top
+Top routing: FastRoute, the clock trunk first, and the detailed route
 =====================================================================
 
 Global route of the trial clock-tree database
@@ -11,10 +11,14 @@ figures showed the bands' M7 about 25% used and their M6 12%.
 
 FastRoute, the router that the rest of the flow and the resizer are built around, had been set aside because it
 blocks the layer above a hardened block's highest obstruction over the whole block, which took the bands' M7 away.
-``flow/armyworm_me/fastroute.tcl`` now moves the partition's M6 obstruction out of the master in the session's
-database and puts the same rectangle over each instance as a top-level routing obstruction. The tracks blocked are
-the same for both routers, and the block's highest obstruction is then M5. The partition's LEF and GDS are not
-changed.
+``flow/armyworm_me/fastroute.tcl`` was meant to move the partition's M6 obstruction out of the master in the
+session's database and put the same rectangle over each instance as a top-level routing obstruction. The partition's
+LEF and GDS are not changed.
+
+**Correction** (section "The move of the M6 obstruction had no effect" below): the master's obstruction was never
+removed, since a master in the database can't be edited, and FastRoute's route is the same with and without the
+top-level copies. The figures of this section and the next are FastRoute's with the abstract as it is; the move
+claimed here did not happen.
 
 The trial ran on the same clock-tree database (the placed-partition abstract with M6 opened over the band by hand,
 in a separate build folder), with the layer adjustments of ``route.tcl`` and 30 congestion iterations on 4
@@ -150,3 +154,29 @@ this way (``global_route_trunk_first`` in ``fastroute.tcl``, which also fails th
 has no guides or a trunk net runs over twice its span). The global-route timing report is gone from the stage,
 since the trunk's routes of the first pass are no longer in the router's memory. This routing stage was started in
 the flow at the commit that adds it; its detailed route has not been run to the end.
+
+The move of the M6 obstruction had no effect
+--------------------------------------------
+
+``partition_m6_to_top`` destroys the M6 box of the ``search_partition`` master and creates one top-level obstruction
+per instance. A session on the flow's clock-tree database (commit ``313ef6e``) printed the master's obstructions
+after the call: all 12 were still there, the M6 one included, since ``dbBox_destroy`` leaves a master's boxes alone
+(a master is frozen once read). The procedure only added copies of the obstruction at the top.
+
+Two sessions on that database then ran FastRoute's first route (no congestion iterations, 1 thread), one with the
+procedure and one without::
+
+                   with the copies          without
+    M3 usage       381,970 (46,258 ovf)     381,970 (46,258 ovf)
+    M7 usage       259,622 (9,941 ovf)      259,622 (9,941 ovf)
+    Total          1,191,409 (72,127 ovf)   1,191,409 (72,127 ovf)
+    wire length    761,673 um               761,673 um
+
+Every layer's resources, usage and overflow are the same. The guides of the flow's single global route (commit
+``313ef6e``) were also read against the partitions' M6 obstruction: no guide on M1 to M6 lies over it, so FastRoute
+keeps to the obstruction as the abstract draws it, and M7 over the bands is open to it. What brought the overflow
+from CUGR's 13,715 to 181 was FastRoute itself on the band-open abstract, not the move. The earlier reading that
+FastRoute blocks M7 over each partition was not checked again here.
+
+The copies stay in the routing stages that ran in this record (removing them changes the stages' scripts and would
+redo them), and the final stage removes them before the final database is written (``flow/armyworm_me/final.tcl``).
