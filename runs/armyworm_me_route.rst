@@ -180,3 +180,31 @@ FastRoute blocks M7 over each partition was not checked again here.
 
 The copies stay in the routing stages that ran in this record (removing them changes the stages' scripts and would
 redo them), and the final stage removes them before the final database is written (``flow/armyworm_me/final.tcl``).
+
+The flow's run of the split routing stages
+------------------------------------------
+
+The routing stage is now two: ``route_global.tcl`` (pin access, the trunk first, then every other net; guides and
+database written) and ``route.tcl`` (the detailed route on those guides, from the global route's database), so that
+the detailed route can be run again without the global route. Both ran in the project's build folder from the flow's
+clock-tree database (the clock-tree stage of ``313ef6e``, with the partition abstract of ``1e2e8b1``), 8 threads for
+the global route.
+
+Global route (commit ``536a061``)::
+
+    clock trunk: 44 nets routed first, the longest against its span 1.24 times (clk_registers_net)
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_dispatcher/g_row\[0\].u_source_stage/payload_clk
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_dispatcher\/half_clk
+    route_congestion.rpt: 159 gcells over capacity, 160 of overflow
+
+It took 2 hours 22 minutes, against 58 minutes for the second pass of the trunk-first trial, which printed no
+GRT-0273. The clock-tree stage leaves 187 nets with the tree builder's non-default rules, and FastRoute disables such
+a rule on a congested net and routes again; whether that loop is where the extra time went was not settled: a run of
+the same stage with the 187 rules cleared was started 1 hour 50 minutes in and stopped when the flow's run ended.
+Each net with two cell pins or more has guides, and no trunk segment runs over 1.24 times its span.
+
+Ports on the track grid. The global route's pin access warned that 617 of the top's ports have no pins on the routing
+grid (DRT-0421): the floorplan starts each row of ports, at six tracks' pitch, from a point that is not on a track.
+The detailed-route stage now moves every port pin along its edge onto the nearest track of its layer before it
+routes (715 pins, at most 18 nm); its pin access then printed no DRT-0421 or DRT-0422. The floorplan itself should
+start the rows on a track, which changes every stage of the top and is left for the next run from the floorplan.

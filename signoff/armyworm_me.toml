@@ -2,6 +2,8 @@
 # The bump list is written by scripts/top_bumps.tcl from the top grid
 include = ["signoff/armyworm_me.limits.toml", "flow/armyworm_me/bumps.toml"]
 design = "design.json"
+# Eight partitions merged into the top's layout, about 216,000 cells: every tool's time-out eight times the default
+patience = 8
 
 # The register clock is divided from the core clock outside the block
 related_clocks = [["clk", "axil_clk"]]
