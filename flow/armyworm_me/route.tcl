@@ -2,6 +2,7 @@
 
 set top_input route_global.odb
 source flow/armyworm_me/load.tcl
+source flow/common/finish.tcl
 
 # The guides are in the database; the layers are those of the global route.
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -70,8 +71,8 @@ detailed_route \
     -droute_end_iter $::env(TOP_DROUTE_PASSES) \
     -verbose 1
 
+# The database first, so that a failing check below loses no routing
+write_db $::env(TOP_BUILD)/route.odb
 check_supplies
 report_open_nets
 report_wire_length -summary -detailed_route
-
-write_db $::env(TOP_BUILD)/route.odb
