@@ -208,3 +208,28 @@ grid (DRT-0421): the floorplan starts each row of ports, at six tracks' pitch, f
 The detailed-route stage now moves every port pin along its edge onto the nearest track of its layer before it
 routes (715 pins, at most 18 nm); its pin access then printed no DRT-0421 or DRT-0422. The floorplan itself should
 start the rows on a track, which changes every stage of the top and is left for the next run from the floorplan.
+
+Detailed route (commits ``99914df`` and ``2ad59cb``, 10 threads)::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 27085.              (37 minutes 28 seconds)
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 8208.               (1 hour 2 minutes)
+    Total wire length = 766798 um.
+    Total number of vias = 527916.
+    Error: route.tcl, 73 invalid command name "check_supplies"
+
+``TOP_DROUTE_PASSES = 1`` was meant as one pass, but it is the router's last iteration counted from 0, so two ran.
+The stage then stopped on a check whose procedure it had not sourced (the split left ``finish.tcl`` out of
+``route.tcl``) before it wrote its database, so the two passes' routing was lost; only their marker report was kept.
+Of the 8,208 markers, 3,549 are end-of-line keep-outs, 1,796 shorts, 1,223 metal spacing, 829 end-of-line spacing
+and 527 cut spacing; by layer 2,447 on M2, 2,926 on M3, 1,658 on M4, 465 on M5 and 133 on M6 and M7. By place,
+4,562 lie in the 12 um spine (x 201 to 213 um), 3,226 in the port bands beside it and 420 elsewhere, most of those at
+the inner corner, where the spine turns east and the result port's pins stand on the notch edge:
+
+.. image:: armyworm_me_route_violations.png
+   :width: 300
+
+The partition's own detailed route, for comparison, goes from 9,996 after its first pass to 1,521 after its second
+and to 0. The route stage now sources the shared checks and writes its database before them, and runs one pass, so
+that the top reaches a GDS in this session; it was started again at commit ``509c322``.
