@@ -178,8 +178,9 @@ keeps to the obstruction as the abstract draws it, and M7 over the bands is open
 from CUGR's 13,715 to 181 was FastRoute itself on the band-open abstract, not the move. The earlier reading that
 FastRoute blocks M7 over each partition was not checked again here.
 
-The copies stay in the routing stages that ran in this record (removing them changes the stages' scripts and would
-redo them), and the final stage removes them before the final database is written (``flow/armyworm_me/final.tcl``).
+The copies are in the global-route database of this record's runs, and the final stage removes them before the final
+database is written (``flow/armyworm_me/final.tcl``). The procedure was dropped from ``fastroute.tcl`` after these
+runs, which makes the global-route stage run again in the next build.
 
 The flow's run of the split routing stages
 ------------------------------------------
@@ -233,3 +234,52 @@ the inner corner, where the spine turns east and the result port's pins stand on
 The partition's own detailed route, for comparison, goes from 9,996 after its first pass to 1,521 after its second
 and to 0. The route stage now sources the shared checks and writes its database before them, and runs one pass, so
 that the top reaches a GDS in this session; it was started again at commit ``509c322``.
+
+One pass, then the final stage (commit ``509c322``)
+---------------------------------------------------
+
+The detailed route ran again with one pass (``TOP_DROUTE_PASSES = 0``), 10 threads, on the same guides::
+
+    ports onto tracks: 715 pins moved, at most 0.018 um
+    [INFO DRT-0199]   Number of violations = 27085.
+    [INFO DRT-0267] cpu time = 06:32:04, elapsed time = 00:42:18
+    unrouted nets 0
+    Total wire length = 768995 um.
+
+Its pin access printed no DRT-0421 or DRT-0422 for the ports. The final stage (fill, a DEF, the final database from
+that DEF with the partition's LEF, then netlist, GDS with the partitions merged in, and extraction) took 5 minutes::
+
+    top-level M6 obstructions over the partitions removed: 8
+    [INFO DPL-0001] Placed 1301956 filler instances.
+    final database: 1350089 instances, 38652 nets, partition master from build/search_partition/search_partition.lef
+
+The partition views it took are those of ``runs/search_partition_route3.rst`` (the partition's final database of
+``db3b959``), which its sign-off run judged. Timing on the flow's extraction, with those partition models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - clk
+     - +58.5 ps
+     - -130.1 ps
+     - +198.0 ps
+     - -124.9 ps
+   * - axil_clk
+     - +301.7 ps
+     - -123.3 ps
+     - +462.0 ps
+     - -121.9 ps
+
+The worst hold path crosses from ``clk`` to ``axil_clk``: ``u_fetch/error_hold[1]`` to ``u_axil_regs/fetch_error``.
+Its launch clock reaches the register at 640.5 ps at SS, its capture clock at 853.0 ps. After the clock-tree stage the
+crossing registers were balanced (hold +10.2 ps there, placement parasitics); on the routed wires each ``axil_clk``
+trunk segment takes 33 to 37 ps against 23 ps for ``clk``'s, and the wire buffers that the clock-tree stage put
+between ``axil_clk_registers`` and the register tree's root (``max_length4577``, ``wire4576``) take 77 ps between
+them. The crossings need the ``axil_clk`` side balanced again on routed wires, by an ECO on this database. The
+markers of one pass (27,085, of which the shorts would break LVS) mean that the layout is not yet one to sign off; the
+top's views, sign-off run, flat timing and skew were started after this stage.

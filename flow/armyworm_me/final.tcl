@@ -6,8 +6,8 @@ set top_input route.odb
 source flow/armyworm_me/load.tcl
 source flow/common/finish.tcl
 
-# The routing stages put each partition's M6 obstruction at the top as well (fastroute.tcl); those copies go, since
-# the master keeps its own.
+# Routing databases made while the global route copied each partition's M6 obstruction to the top (before that was
+# dropped from fastroute.tcl) carry those copies; they go, since the master keeps its own.
 set m6 [[ord::get_db_tech] findLayer M6]
 set removed 0
 foreach obstruction [$block getObstructions] {

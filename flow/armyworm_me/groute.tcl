@@ -9,9 +9,8 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # M7 holds through wires only, in the spine and over the port bands, with no pins to reach, so less of it is kept back.
 set_global_routing_layer_adjustment M7 0.10
 
-# FastRoute, with the partitions' M6 obstruction moved to the top (fastroute.tcl)
+# FastRoute (fastroute.tcl)
 source flow/armyworm_me/fastroute.tcl
-partition_m6_to_top
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(TOP_BUILD)/groute_congestion.rpt
 
 estimate_parasitics -global_routing

@@ -15,9 +15,8 @@ read_sdc constraints/armyworm_me.func.sdc
 read_sdc constraints/armyworm_me.scan.sdc
 set_propagated_clock [all_clocks]
 
-# FastRoute, with the partitions' M6 obstruction moved to the top (fastroute.tcl)
+# FastRoute (fastroute.tcl)
 source flow/armyworm_me/fastroute.tcl
-partition_m6_to_top
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 # M7 holds through wires only, in the spine and over the port bands, with no pins to reach, so less of it is kept
