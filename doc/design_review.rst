@@ -47,10 +47,12 @@ level and its ``+test`` name, with partition for the testbench
        gone and the route leaves 146 of overflow on the flow's clock-tree
        database (``runs/armyworm_me_route.rst``; the move of the M6
        obstruction to the top that was credited for this had no effect, as
-       the same record shows). The finding stays
-       open until a detailed route ends clean: the first was stopped in its
-       second pass, and the routing stage now routes the clock trunk before
-       the buses, since two trunk segments in the spine detoured.
+       the same record shows). With the clock trunk routed first the global
+       route leaves 160, and the detailed route 27,085 markers after one pass
+       and 8,208 after two, 4,562 of those in the spine and most of the rest
+       in the port bands beside it and at the inner corner (same record,
+       with a picture of the markers). The finding stays open until a
+       detailed route ends clean.
    * - R2
      - Search points could fall outside the fetched window. With a 40-sample
        pan the zero vector lies at window x 72 (or -8), and its span reads

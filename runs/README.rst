@@ -235,7 +235,7 @@ so their figures are estimates.
      - 24 checks pass; IR 0.26%; 235 slew misses
    * - ``armyworm_me_route``
      - top
-     - FastRoute global route with the partitions' M6 obstruction at the top (trial database, then the flow)
+     - FastRoute global route (trial database, then the flow; the M6 move credited here had no effect)
      - -206 ps (global route; two detoured trunk segments)
      -
      - -246 ps FF (global route)
@@ -251,6 +251,25 @@ so their figures are estimates.
      - 0
      - passes (51 of 252 windows)
      - 26 checks pass; 4 slew misses; clock slew 82.3 ps on 3 pins (fails)
+   * - ``armyworm_me_route`` (trunk first, detailed route, final stage)
+     - top
+     - global route with the trunk first, detailed route of two passes (database lost) and of one pass, fill, GDS,
+       extraction (``536a061``, ``509c322``)
+     - +58.5 ps (flow's extraction)
+     -
+     - -130.1 ps SS, -124.9 ps FF (clk to axil_clk crossings)
+     - 160
+     - 27,085 router markers after one pass, 8,208 after two
+     - 1,350,089 instances with fill
+   * - ``search_partition_cts2``
+     - partition
+     - clock tree with its outliers placed (``5f9b190``); routing stage stopped in an incremental global route
+     - +10.1 ps (placement parasitics, after repair)
+     -
+     - -66.6 ps FF before repair, 3,790 hold buffers
+     -
+     - not run
+     - 52.2% utilization after the clock tree
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` (the run of ``search_partition_route3``),
 not by hand.

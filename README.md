@@ -22,25 +22,35 @@ routed to GDS with its views, and its whole `signoff run` on that layout
 passes 26 checks, among them equivalence, gate-level simulation, LVS, routing,
 DRC and IR (0.26% on both rails), and misses hold (-9.6 ps at FF on 41
 endpoints), slew (4 pins, worst 350 ps) and clock slew (3 pins at 82.3 ps)
-(runs/search_partition_route3.rst). The top's global route now leaves 146 of
-overflow, against 9,923 before (runs/armyworm_me_route.rst), but no detailed
-route of the top has ended (one was stopped in its second pass), so the top
-has no GDS and no sign-off run.
+(runs/search_partition_route3.rst). A new partition clock tree that places
+the tree's outliers is committed (`5f9b190`) and judged at placement
+parasitics only: its routing stage was stopped in an incremental global route
+(runs/search_partition_cts2.rst), so the partition's layout and views are
+still those of the record above. The top's global route (trunk first) leaves
+160 of overflow; its detailed route left 27,085 router markers after one pass
+and 8,208 after two, most in the spine and at the inner corner
+(runs/armyworm_me_route.rst). Its final stage then wrote the top's GDS with
+the partitions merged in, its netlist, parasitics and views; on the flow's
+extraction hold misses by 130.1 ps at SS on the crossings from `clk` to
+`axil_clk`, whose routed tree came out later than `clk`'s. The top's whole
+sign-off run has not been made.
 No figure below is a sign-off pass. The RTL is frozen at commit `0eb1729`.
 Figures come from the commits named in the table and in the records in
 `runs/`; the partition's layout comes from the routing stage of commit
 `98592ef` with the ECO of commit `db3b959`, and its sign-off figures from the
-run recorded at commit `f930594`.
+run recorded at commit `f930594`; the top's routing and final figures come
+from the stages of commits `536a061` (global route) and `509c322` (detailed
+route and final stage).
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off (+1.7 ps), after the threshold-swap ECO took the flow's -106.1 ps to -0.9 ps (`db3b959`); top after its clock tree +2.0 ps with placement parasitics, -205.8 ps at its global route (two detoured trunk segments) | runs/search_partition_route3.rst, runs/armyworm_me_route.rst |
-| Hold at SS and FF | 0 ps | partition in sign-off met at SS, -9.6 ps at FF on 41 endpoints (over); top after its clock tree +10.2 ps SS, -1.1 ps FF on one endpoint, -246.3 ps FF at its global route | same records |
+| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off (+1.7 ps), after the threshold-swap ECO took the flow's -106.1 ps to -0.9 ps (`db3b959`); top +58.5 ps on the flow's extraction after one detailed-route pass (`509c322`; +2.0 ps after its clock tree) | runs/search_partition_route3.rst, runs/armyworm_me_route.rst |
+| Hold at SS and FF | 0 ps | partition in sign-off met at SS, -9.6 ps at FF on 41 endpoints (over); top on the flow's extraction after one detailed-route pass -130.1 ps SS, -124.9 ps FF on the clk to axil_clk crossings (`509c322`; +10.2 ps SS, -1.1 ps FF after its clock tree) | same records |
 | Slew | 320 ps at SS (Liberty); clock 60 ps | partition in sign-off 4 pins over at SS, worst 350 ps (235 before); clock slew 82.3 ps on 3 pins at TT (over) | runs/search_partition_route3.rst |
 | Uncertainty | 25 ps setup, 8 ps hold | in the SDCs of both modes | constraints/ |
 | Port budgets | fetch 380, source 300, results 335, AXI4-Lite 840 ps | in the SDC through `at_mean_arrival`, met at placement | runs/armyworm_me_srcport.rst |
 | Partition utilization | 53% | 52.6% routed (`98592ef`) | runs/search_partition_route3.rst |
-| Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`); the global route leaves 146 of overflow (FastRoute, `313ef6e`) | runs/armyworm_me_route.rst |
+| Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`); the global route leaves 160 of overflow with the trunk routed first (FastRoute, `536a061`) | runs/armyworm_me_route.rst |
 | SLVT share | at most 28% a level | partition 17.9% after the ECO (`db3b959`), top 17.4% after its clock tree (`313ef6e`, `make check-slvt`) | scripts/check_slvt.tcl |
 | Clock skew through the hierarchy | 100 ps | top tree 97.9 ps nominal at SS, 95.2 ps at FF against the partition model, with placement parasitics (`313ef6e`); not yet on routed views | runs/armyworm_me_route.rst |
 | Static IR at the virus power | partition 0.4%, top 2.0% | partition 0.26% on VDD and VSS in sign-off (runs/search_partition_route3.rst; 0.92% before the row-end straps); top early run 0.40% at the partitions and 0.60% at the worst cell (`d9a40a9`) | runs/search_partition_route3.rst, runs/armyworm_me_ir_early.rst |
@@ -58,12 +68,13 @@ targets, scan shift, four-state reset, SLVT share and channel widths.
 
 What is open: the partition's hold, slew and clock-slew misses after
 routing (hold and clock slew come from the clock tree's placement at the port
-edge and in the row aligner, so they need a new tree and route); the top's
-detailed route, GDS, extraction and sign-off (review finding R1 is met at the
-global route, with 146 of overflow; the routing stage now routes the clock
-trunk first, since two trunk segments detoured in a single route);
+edge and in the row aligner; the tree that places those outliers is not yet
+routed); the top's detailed route (27,085 markers after one pass, 8,208 after
+two; review finding R1 stays open until a detailed route ends clean), its
+hold on routed wires and its whole sign-off run;
 flat timing and skew through the hierarchy on routed views; and `make
-handoff`, which needs the top. The open items stand in `signoff/pending`.
+handoff`, which needs the top's sign-off run. The open items stand in
+`signoff/pending`.
 
 ## Building and testing
 
