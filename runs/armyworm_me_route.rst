@@ -283,3 +283,28 @@ between ``axil_clk_registers`` and the register tree's root (``max_length4577``,
 them. The crossings need the ``axil_clk`` side balanced again on routed wires, by an ECO on this database. The
 markers of one pass (27,085, of which the shorts would break LVS) mean that the layout is not yet one to sign off; the
 top's views, sign-off run, flat timing and skew were started after this stage.
+
+Flat timing and skew on the routed views
+----------------------------------------
+
+``make check-skew``, ``check-flat-timing-SS-func`` and ``check-flat-timing-FF-func`` then ran on the top's final
+netlist and extraction of this stage with the partition's final netlist and extraction (``runs/search_partition_route3.rst``),
+each SPEF on its own instances::
+
+    pass  annotation: 0 drivers with unannotated loads (at most 20), 4048 nets across partition edges
+    SS func: FAIL setup: worst -237.4 ps, total -9095.1 ps over 198 endpoints
+             FAIL hold: worst -77.0 ps, total -3163.1 ps over 250 endpoints
+    FF func: pass setup: worst 144.1 ps
+             FAIL hold: worst -129.2 ps, total -18697.1 ps over 1100 endpoints
+    skew:    FAIL 265.8 ps (at most 100.0), from 720.2 ps at u_fetch/r_data[138]$_DFF_P_/CLK to 986.0 ps at
+             u_dispatcher/g_row[0].u_fill_stage/stage_target[0]$_DFF_P_/CLK
+
+    clk arrivals (ps)              pins  earliest    latest    spread
+    top                            5792     720.2     986.0     265.8
+    g_partition[0..7]              3949   757 to 799  836 to 877   78.3
+
+The partitions' registers stay within 78.3 ps of one another; the top's own registers spread over 265.8 ps, so the
+top's register trees (padded at the clock-tree stage to the partitions' insertion delay, 97.9 ps nominal there) came
+out of routing later and wider. The shift-mode runs were not made before landing. These are the figures for the next
+run: the crossing and register trees of the top rebalanced on routed wires, by an ECO on this database or a clock
+tree that pads with routed-wire estimates.

@@ -52,7 +52,7 @@ route and final stage).
 | Partition utilization | 53% | 52.6% routed (`98592ef`) | runs/search_partition_route3.rst |
 | Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`); the global route leaves 160 of overflow with the trunk routed first (FastRoute, `536a061`) | runs/armyworm_me_route.rst |
 | SLVT share | at most 28% a level | partition 17.9% after the ECO (`db3b959`), top 17.4% after its clock tree (`313ef6e`, `make check-slvt`) | scripts/check_slvt.tcl |
-| Clock skew through the hierarchy | 100 ps | top tree 97.9 ps nominal at SS, 95.2 ps at FF against the partition model, with placement parasitics (`313ef6e`); not yet on routed views | runs/armyworm_me_route.rst |
+| Clock skew through the hierarchy | 100 ps | 265.8 ps at SS on routed views (`make check-skew`, top after one detailed-route pass, `509c322`), over; the top's own registers span 720 to 986 ps (97.9 ps nominal after its clock tree, placement parasitics) | runs/armyworm_me_route.rst |
 | Static IR at the virus power | partition 0.4%, top 2.0% | partition 0.26% on VDD and VSS in sign-off (runs/search_partition_route3.rst; 0.92% before the row-end straps); top early run 0.40% at the partitions and 0.60% at the worst cell (`d9a40a9`) | runs/search_partition_route3.rst, runs/armyworm_me_ir_early.rst |
 | Search of one block, two references | 4,800 cycles | 4,335 cycles (`FIGURE search_cycles`) | partition bench, `test=virus` |
 | Block rate | one per 600 cycles | 389 cycles a block (`FIGURE cycles_per_block`) | top bench, `test=virus` |
@@ -71,8 +71,9 @@ routing (hold and clock slew come from the clock tree's placement at the port
 edge and in the row aligner; the tree that places those outliers is not yet
 routed); the top's detailed route (27,085 markers after one pass, 8,208 after
 two; review finding R1 stays open until a detailed route ends clean), its
-hold on routed wires and its whole sign-off run;
-flat timing and skew through the hierarchy on routed views; and `make
+hold on routed wires and its whole sign-off run; flat timing and skew
+through the hierarchy, which now run on routed views and fail (setup -237.4
+ps and hold -77.0 ps at SS, hold -129.2 ps at FF, skew 265.8 ps); and `make
 handoff`, which needs the top's sign-off run. The open items stand in
 `signoff/pending`.
 
