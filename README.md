@@ -44,7 +44,7 @@ route and final stage).
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off (+1.7 ps), after the threshold-swap ECO took the flow's -106.1 ps to -0.9 ps (`db3b959`); top +58.5 ps on the flow's extraction after one detailed-route pass (`509c322`; +2.0 ps after its clock tree) | runs/search_partition_route3.rst, runs/armyworm_me_route.rst |
+| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off (+1.7 ps), after the threshold-swap ECO took the flow's -106.1 ps to -0.9 ps (`db3b959`); top +58.5 ps on the flow's extraction after one detailed-route pass (`509c322`; +2.0 ps after its clock tree), and -237.4 ps flat through the hierarchy (`make check-flat-timing`) | runs/search_partition_route3.rst, runs/armyworm_me_route.rst |
 | Hold at SS and FF | 0 ps | partition in sign-off met at SS, -9.6 ps at FF on 41 endpoints (over); top on the flow's extraction after one detailed-route pass -130.1 ps SS, -124.9 ps FF on the clk to axil_clk crossings (`509c322`; +10.2 ps SS, -1.1 ps FF after its clock tree) | same records |
 | Slew | 320 ps at SS (Liberty); clock 60 ps | partition in sign-off 4 pins over at SS, worst 350 ps (235 before); clock slew 82.3 ps on 3 pins at TT (over) | runs/search_partition_route3.rst |
 | Uncertainty | 25 ps setup, 8 ps hold | in the SDCs of both modes | constraints/ |
