@@ -95,11 +95,19 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
     -halo_width_x 1 -halo_width_y 1
 
 # Pins
-# One pin every six tracks, in interface order, from the first position along the edge.
+# One pin every six tracks, in interface order, from the first track at or after the given position along the edge.
+# M4's and M5's tracks across the pins start at 12 nm and stand 48 nm apart (the platform's make_tracks.tcl); rows
+# that started off the grid left 617 ports without an access point in the global route's pin access (DRT-0421), and
+# the detailed-route stage moved them by up to 18 nm.
 proc place_pin_row {names layer edge start step} {
     upvar half_width half_width
     set pin_length 0.5
-    set position $start
+    set offset 12
+    set pitch 48
+    set position [expr {($offset + int(ceil((round($start * 1000.0) - $offset) / double($pitch))) * $pitch) / 1000.0}]
+    if {abs(round($step * 1000.0) % $pitch) != 0} {
+        error "pin step $step is not a multiple of the track pitch"
+    }
     foreach name $names {
         switch $edge {
             west {

@@ -5,13 +5,13 @@ source flow/armyworm_me/load.tcl
 source flow/common/finish.tcl
 
 # The guides are in the database; the layers are those of the global route.
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Ports onto the routing tracks. The floorplan put each row of ports at a pitch of 0.288 um (six tracks) from a start
-# that is not on a track, so 617 of the 717 ports lie 12 to 36 nm off their layer's track grid (DRT-0421 in the
-# global route's pin access), and the router would reach each one off the grid. Each pin moves along its edge to the
-# nearest track of its layer, at most half a track pitch (24 nm on M4 and M5); the global route's guides stay in the
-# same gcell.
+# Ports onto the routing tracks. The floorplan now starts each row of ports on a track, so this moves no pin; it
+# stays as a guard. Before, each row started off the grid, 617 of the 717 ports lay 12 to 36 nm off their layer's
+# track grid (DRT-0421 in the global route's pin access), and this moved 715 pins by up to 18 nm. Each pin moves along
+# its edge to the nearest track of its layer, at most half a track pitch (24 nm on M4 and M5); the global route's
+# guides stay in the same gcell.
 proc snap_ports_to_tracks {} {
     global block dbu
     set moved 0

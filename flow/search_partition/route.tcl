@@ -53,28 +53,28 @@ global_route -congestion_report_file build/search_partition/route_congestion.rpt
 estimate_parasitics -global_routing
 report_timing_summary "at global route, before repair"
 
-# Slew and hold again at the global route's parasitics, each legalization
-# followed by an incremental global route of the touched nets. Setup is left
-# to the ECO stage: the incremental global route after a setup repair here
-# (38 buffers, 121 cells resized, 3 cloned) ran for 45 minutes without ending
-# once the port band's M6 was blocked. Repaired at placement parasitics only,
-# the routed partition had 280 pins over the slew limit (up to 691 ps on
-# 84 um nets from the source port's registers) and missed hold by 9 ps at FF.
-proc repair_routed {kind} {
-  set before [master_names]
-  global_route -start_incremental
-  if {$kind eq "slew"} {
-    repair_design -slew_margin 10
-  } else {
-    repair_timing -hold -hold_margin 10
-  }
-  legalize $before
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-}
-repair_routed slew
-repair_routed hold
+# Slew and hold again at the global route's parasitics, then one global route
+# of every net from scratch. Setup is left to the ECO stage. The incremental
+# global route after each repair was the slow part of this stage: after a
+# setup repair (38 buffers, 121 cells resized, 3 cloned) it ran for 45 minutes
+# without ending once the port band's M6 was blocked; after hold repair it
+# took about 40 minutes on the clock tree of runs/search_partition_route3.rst
+# and had not ended after 2 hours 27 minutes on the tree with its outliers
+# placed (runs/search_partition_cts2.rst), against a few minutes for the first
+# global route of every net. The nets that the repairs add have no global
+# route until the second one, so the repairs see them without wire. Repaired
+# at placement parasitics only, the routed partition had 280 pins over the
+# slew limit (up to 691 ps on 84 um nets from the source port's registers)
+# and missed hold by 9 ps at FF.
+set before [master_names]
+repair_design -slew_margin 10
+legalize $before
+set before [master_names]
+repair_timing -hold -hold_margin 10
+legalize $before
 check_placement -verbose
+global_route -congestion_report_file build/search_partition/route_congestion_repaired.rpt -verbose -allow_congestion
+estimate_parasitics -global_routing
 report_timing_summary "at global route, slew and hold repaired"
 report_checks -path_delay min -scenes FF -format full_clock_expanded
 
