@@ -48,6 +48,21 @@ repair_design -slew_margin 10
 legalize $before
 check_placement -verbose
 
+# The clock tree builder's non-default rules (double spacing) come off the
+# clock nets. After the repairs below, the second global route could not
+# remove its overflow in 50 iterations, and FastRoute then disables the rule
+# of one congested clock net at a time (GRT-0273, first on clk) and runs its
+# 50 iterations again; that loop is where the hours of the earlier
+# incremental routes went (runs/search_partition_cts2.rst).
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "non-default rules cleared on $cleared clock nets"
+
 pin_access
 global_route -congestion_report_file build/search_partition/route_congestion.rpt -verbose -allow_congestion
 estimate_parasitics -global_routing
@@ -73,7 +88,8 @@ set before [master_names]
 repair_timing -hold -hold_margin 10
 legalize $before
 check_placement -verbose
-global_route -congestion_report_file build/search_partition/route_congestion_repaired.rpt -verbose -allow_congestion
+global_route -congestion_report_file build/search_partition/route_congestion_repaired.rpt -verbose -allow_congestion \
+  -congestion_iterations 30
 estimate_parasitics -global_routing
 report_timing_summary "at global route, slew and hold repaired"
 report_checks -path_delay min -scenes FF -format full_clock_expanded
