@@ -52,8 +52,11 @@ check_placement -verbose
 # clock nets. After the repairs below, the second global route could not
 # remove its overflow in 50 iterations, and FastRoute then disables the rule
 # of one congested clock net at a time (GRT-0273, first on clk) and runs its
-# 50 iterations again; that loop is where the hours of the earlier
-# incremental routes went (runs/search_partition_cts2.rst).
+# 50 iterations again, for 20 minutes or more a round. The incremental routes
+# of earlier runs were slow with the rules cleared too
+# (runs/search_partition_cts2.rst), so the rules are not the whole cost; with
+# them off the second route ends after its 30 iterations, overflow or not,
+# and the detailed router takes what overflow is left.
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
