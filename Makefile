@@ -74,8 +74,15 @@ partition-place: partition-scan
 partition-cts: partition-place
 	$(call stage,cts,$(PARTITION)/place.stamp flow/search_partition/cts.tcl $(COMMON) $(PARTITION_SDC) $(PARTITION_SCAN_SDC))
 
+# Two sessions: the global route and its repairs, then every net routed
+# again from the repaired database (flow/search_partition/route_repair.tcl)
+ROUTE_INPUTS := $(PARTITION)/cts.stamp flow/search_partition/route_repair.tcl flow/search_partition/route.tcl \
+	flow/search_partition/repair.tcl flow/common/finish.tcl flow/search_partition/outline.tcl $(COMMON) $(PARTITION_SDC) $(PARTITION_SCAN_SDC)
 partition-route: partition-cts
-	$(call stage,route,$(PARTITION)/cts.stamp flow/search_partition/route.tcl flow/search_partition/repair.tcl flow/common/finish.tcl flow/search_partition/outline.tcl $(COMMON) $(PARTITION_SDC) $(PARTITION_SCAN_SDC))
+	@$(REDO) check $(PARTITION)/route.stamp --output $(PARTITION)/route.odb $(SETTINGS) $(ROUTE_INPUTS) || { \
+	  $(OPENROAD) flow/search_partition/route_repair.tcl 2>&1 | tee $(PARTITION)/route_repair.log && \
+	  $(OPENROAD) flow/search_partition/route.tcl 2>&1 | tee $(PARTITION)/route.log && \
+	  $(REDO) write $(PARTITION)/route.stamp $(SETTINGS) $(ROUTE_INPUTS); }
 
 # One ECO round on the routed database, with extracted wires
 .PHONY: partition-eco

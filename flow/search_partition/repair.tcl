@@ -77,3 +77,21 @@ proc report_cell_mix {} {
     puts [format "cells %s %d (%.1f%%)" $flavour $count [expr {100.0 * $count / $cells}]]
   }
 }
+
+# Routing layers and the global router's adjustments, for both sessions of
+# the routing stage (route_repair.tcl and route.tcl)
+proc route_settings {} {
+  # M7 and above belong to the top. Clocks stay on M4 to M6, whose resistance
+  # is about half that of M2 and M3.
+  set_routing_layers -signal M2-M6 -clock M4-M6
+
+  # Lower layers held back for pin access. With the platform's flat 0.25 the
+  # global route had no overflow, but the detailed router's first pass took
+  # 20 minutes and left 12,078 violations. These values moved a sixth of the M2
+  # wiring up, and the first pass left 9,305 in 16 minutes, still mostly
+  # end-of-line keep-outs and shorts on M2.
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.4
+  set_global_routing_layer_adjustment M4 0.3
+  set_global_routing_layer_adjustment M5-M6 0.25
+}
