@@ -243,6 +243,12 @@ foreach corner $corners {
 # Setup first, then hold, both with margin. A session with one corner picks
 # another reference register for the port budgets, which moved setup by 4 ps.
 repair_timing -setup -setup_margin 10 -skip_last_gasp
+# Hold repair may take the kit's delay cells (HB1xp67 to HB4xp67), which the
+# synthesis list bars with the other *xp* cells. With buffers alone, the
+# routing stage's hold repair put about 680 more buffers at the fill port's
+# edge, and its global route overflowed there (294 of overflow, all at x 190
+# to 200 um, y 30 to 70 um) with detours of 10% of the wire.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

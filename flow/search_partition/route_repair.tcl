@@ -82,6 +82,8 @@ set before [master_names]
 repair_design -slew_margin 10
 legalize $before
 set before [master_names]
+# Delay cells for hold, as at the clock tree (cts.tcl)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
 legalize $before
 check_placement -verbose
