@@ -840,6 +840,11 @@ if {$skewed} {
     repair_timing -setup -setup_margin 10 -skip_last_gasp
 }
 
+# Hold repair may take the kit's delay cells (HB1xp67 to HB4xp67), which the synthesis list bars with the other *xp*
+# cells. With buffers alone this stage put in 5,914 hold buffers, most of them in the spine and the port bands, where
+# the global route overflows; in the partition the delay cells took the clock tree's hold buffers from 3,790 to 1,463
+# and ended the overflow of its global route after repair (runs/search_partition_route4.rst).
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

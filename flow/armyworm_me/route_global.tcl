@@ -27,6 +27,18 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # back.
 set_global_routing_layer_adjustment M7 0.10
 
+# The clock tree builder's non-default rules (double spacing) come off the clock nets. FastRoute disables such a rule
+# on one congested net at a time (GRT-0273) and runs its congestion iterations again: the global route that printed
+# it on two nets took 2 hours 22 minutes, against 58 minutes for a trial that printed none (runs/armyworm_me_route.rst),
+# and in the partition each such round took 20 minutes or more (runs/search_partition_route4.rst).
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+puts "non-default rules cleared on $cleared clock nets"
 pin_access
 global_route_trunk_first 30 $::env(TOP_BUILD)/route_congestion.rpt
 
