@@ -17,11 +17,10 @@ set_propagated_clock [all_clocks]
 
 # FastRoute (fastroute.tcl)
 source flow/armyworm_me/fastroute.tcl
-# Clocks on M4 to M7, nearer the clock tree's estimate (M5). With M2 to M7 open to them, the routed axil_clk trunk
-# segments came out at 33 to 37 ps each against 23 ps for the clk trunk's, and hold missed by 130 ps at SS on the
-# crossings from clk (runs/armyworm_me_route.rst). M2 and M3 have about twice M5's resistance; which layers those
-# segments took was not read, so this bound is a likely cause removed, not a proven one.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Clocks on M2 to M7, as signals. A global route with them held to M4 to M7 (commit 3298d89) left 1,636 of overflow in
+# the spine, 1,207 of it on the horizontal layers that the jogs onto the partitions' pins and the M7 buses need,
+# against 160 with M2 to M7 (runs/armyworm_me_route.rst).
+set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 # M7 holds through wires only, in the spine and over the port bands, with no pins to reach, so less of it is kept
 # back.
