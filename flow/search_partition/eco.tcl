@@ -156,7 +156,10 @@ for {set round 0} {$round < 8} {incr round} {
 # had less, loses nothing). The routed partition of 8a1c901 missed hold by
 # 9.0 ps at FF on 21 endpoints in sign-off, on scan inputs and on fill_data,
 # and a buffer ECO needs routing (see the top of this file).
-set hold_margin 5.0
+# The margin is 12 ps: with 5 ps, sign-off still read one fill_data input
+# 1.0 ps short at FF (runs/search_partition_route4.rst), its input buffer
+# left in LVT.
+set hold_margin 12.0
 set slowed {}
 proc slower_twin {inst} {
   set name [get_property [get_lib_cells -of_objects $inst] name]

@@ -86,6 +86,12 @@ set before [master_names]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
 legalize $before
+# Slew once more: a delay cell that hold repair put halfway along a fill_data
+# input drove the 60 um rest of the net to 320 ps at its load in sign-off,
+# and the input buffer there saw 327 ps (runs/search_partition_route4.rst)
+set before [master_names]
+repair_design -slew_margin 10
+legalize $before
 check_placement -verbose
 
 write_db build/search_partition/route_repair.odb
