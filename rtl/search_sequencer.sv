@@ -665,9 +665,17 @@ module search_sequencer #(
     end
   end
 
-  // Every read stays inside the window of its reference
+  // Every read stays inside the window of its reference, checked from the
+  // first reset on. Before it, a simulation that starts every register at a
+  // random value (the sign-off's gate-level run of the top, whose netlist
+  // drives this reset from a register) has rst_n high over random state.
+  // The flag drives nothing but the checks, so synthesis removes it.
+  logic checks_armed = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (rst_n && checks_armed) begin
       for (int b = 0; b < 4; b++) begin
         if (bank_read[b]) begin
           assert (bank_address[8*b +: 7] <= 7'd119 && bank_address[8*b+7] == address_ref);
