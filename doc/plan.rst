@@ -651,6 +651,16 @@ interleave) says changes timing only. The bench checks each block's results
 and the longest search against 4,800 cycles, not the alternation itself, so a
 check of the order of groups is still to be written.
 
+The top bench has the same kind of weakness. In the top's first whole
+sign-off run (``runs/armyworm_me_route2.rst``) the mutants check passed with
+four survivors: ``u_fill_port.holding`` stuck at 1 after it is set
+(``rtl/fill_port.sv``, line 138, in partition 2), bit 6 of ``fold_x`` stuck at
+0 in the sequencer's candidate sum (``rtl/search_sequencer.sv``, line 132, in
+partition 0), ``u_cost_select.step_busy`` inverted (``rtl/cost_select.sv``,
+line 141, in partition 3) and ``u_dispatcher.window_rst_n`` stuck at 1
+(``rtl/dispatcher.sv``, line 213). Why the bench misses each of them has not
+been worked out, and the tests that would kill them are still to be written.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -660,6 +670,15 @@ period at SS with their scan flops. From then on an RTL change needs a reason
 from a report, a review finding or a failing test, and its run record names
 that reason. Coverage of 90% of lines and branches at both levels is part of
 every CI run.
+
+One RTL change has been made since the freeze: the search sequencer's
+window checks (``rtl/search_sequencer.sv``) start at the first reset. The
+reason is a failing test: the top's gate-level simulation in sign-off, which
+starts every register of the top's netlist at a random value, had the
+partitions' reset high over random state at the first clock edge, and the
+check fired at time 0 in all 22 runs (``runs/armyworm_me_route2.rst``). The
+change drives no logic; it took the partition's synthesis from 24,457 to
+24,427 cells (``runs/search_partition_route4.rst``).
 
 Planned figures
 ---------------

@@ -270,6 +270,35 @@ so their figures are estimates.
      -
      - not run
      - 52.2% utilization after the clock tree
+   * - ``search_partition_route4``
+     - partition
+     - clock tree with its outliers placed, hold with delay cells, the repaired database routed again in a fresh
+       session, ECO, whole sign-off run (``c7e48fd``)
+     - +5.4 ps (sign-off)
+     - 0
+     - -1.0 ps FF, 1 endpoint
+     - 0
+     - passes
+     - 26 checks pass; slew 327.1 ps on 2 pins of one net; clock slew passes
+   * - ``search_partition_route4``, second run
+     - partition
+     - as above, with slew repaired after hold, a 12 ps ECO hold margin and the RTL change (``e40c08c``)
+     - PSECOND_SETUP
+     -
+     - PSECOND_HOLD
+     - 0
+     - PSECOND_DRC
+     - PSECOND_NOTE
+   * - ``armyworm_me_route2``
+     - top
+     - clean build, clocks held to M4 to M7, rules cleared (trial), one detailed pass, final stage, first whole
+       sign-off run (``3298d89``)
+     - -429.4 ps (sign-off)
+     -
+     - -41.6 ps SS, -75.3 ps FF
+     - 1,636
+     - 24,137 router markers after one pass; sign-off DRC not reported when landed
+     - slew over on 1,636 pins, 1,204 LVS shorts, IR 4.77%
 
-``signoff.csv`` beside this file is written by ``signoff run --record`` (the run of ``search_partition_route3``),
-not by hand.
+``signoff.csv`` beside this file is written by ``signoff run --record`` (the second run of
+``search_partition_route4``), not by hand.

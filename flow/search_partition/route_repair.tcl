@@ -35,10 +35,14 @@ odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
 
 route_settings
 
-# Slew at placement parasitics first, with a 10% margin, since after
-# extraction 57 pins of the first routed partition were over the limit.
+# Slew at placement parasitics first. The margin is 20%: the global route's
+# parasitics read a 104-load select net of the row aligner at 294.8 ps where
+# sign-off's extraction read 350.9 ps, and with 10% that net and 25 others
+# were left over the limit (runs/search_partition_route4.rst). After
+# extraction 57 pins of the first routed partition had been over the limit.
+set slew_margin 20
 set before [master_names]
-repair_design -slew_margin 10
+repair_design -slew_margin $slew_margin
 legalize $before
 check_placement -verbose
 
@@ -79,7 +83,7 @@ report_timing_summary "at global route, before repair"
 # slew limit (up to 691 ps on 84 um nets from the source port's registers)
 # and missed hold by 9 ps at FF.
 set before [master_names]
-repair_design -slew_margin 10
+repair_design -slew_margin $slew_margin
 legalize $before
 set before [master_names]
 # Delay cells for hold, as at the clock tree (cts.tcl)
@@ -90,7 +94,7 @@ legalize $before
 # input drove the 60 um rest of the net to 320 ps at its load in sign-off,
 # and the input buffer there saw 327 ps (runs/search_partition_route4.rst)
 set before [master_names]
-repair_design -slew_margin 10
+repair_design -slew_margin $slew_margin
 legalize $before
 check_placement -verbose
 

@@ -16,47 +16,54 @@ cells coloured by unit (runs/search_partition_place.rst).*
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size
-(8 partitions, 72 SRAMs), placed and given clock trees. The partition is
-routed to GDS with its views, and its whole `signoff run` on that layout
-passes 26 checks, among them equivalence, gate-level simulation, LVS, routing,
-DRC and IR (0.26% on both rails), and misses hold (-9.6 ps at FF on 41
-endpoints), slew (4 pins, worst 350 ps) and clock slew (3 pins at 82.3 ps)
-(runs/search_partition_route3.rst). A new partition clock tree that places
-the tree's outliers is committed (`5f9b190`) and judged at placement
-parasitics only: its routing stage was stopped in an incremental global route
-(runs/search_partition_cts2.rst), so the partition's layout and views are
-still those of the record above. The top's global route (trunk first) leaves
-160 of overflow; its detailed route left 27,085 router markers after one pass
-and 8,208 after two, most in the spine and at the inner corner
-(runs/armyworm_me_route.rst). Its final stage then wrote the top's GDS with
-the partitions merged in, its netlist, parasitics and views; on the flow's
-extraction hold misses by 130.1 ps at SS on the crossings from `clk` to
-`axil_clk`, whose routed tree came out later than `clk`'s. The top's whole
-sign-off run has not been made.
-No figure below is a sign-off pass. The RTL is frozen at commit `0eb1729`.
-Figures come from the commits named in the table and in the records in
-`runs/`; the partition's layout comes from the routing stage of commit
-`98592ef` with the ECO of commit `db3b959`, and its sign-off figures from the
-run recorded at commit `f930594`; the top's routing and final figures come
-from the stages of commits `536a061` (global route) and `509c322` (detailed
-route and final stage).
+The design is **not signed off**. On a new machine both levels were built
+again from this repository, from synthesis on.
+
+The partition's clock tree now places the tree's outliers, its hold repair may
+take the kit's delay cells, and its routing stage routes every net again in a
+fresh session after the repairs, which ended the overflow at the fill port's
+edge (runs/search_partition_route4.rst). Routed to GDS with its views at
+commit `c7e48fd`, its whole `signoff run` passed 26 checks, clock slew among
+them, and missed hold by 1.0 ps at FF on one endpoint and slew by 7 ps on two
+pins of one net; the pending row for clock slew was stale. PARTITION_SECOND
+
+The top was rebuilt with the scripts of commit `3298d89` (ports on tracks,
+clock nets held to M4 to M7). Its global route left 1,636 of overflow, most of
+it in the spine, and one detailed-route pass 24,137 router markers. Its first
+whole `signoff run` on that layout (runs/armyworm_me_route2.rst) passed size,
+design, bench, coverage, mutants, equivalence, grid, macros, placement, power,
+parasitics, corners, constraints and exceptions, and missed slew (1,636 pins),
+setup (-429.4 ps on the `clk` to `axil_clk` crossing), hold (-75.3 ps at FF),
+LVS (1,204 shorts left by the router), clock skew at the ports, and IR (4.77%
+against 2.0%); structure, crossings and gate-level simulation failed on
+entries and a check that are now listed or mended, and pass when run alone
+(structure, crossings; gate-level simulation TOPGATESIM). The run was still in
+its DRC windows when this landed, so DRC, routing and the fault checks have
+not reported. The next top run takes three changes, each with its cause in
+that record: hold repair with delay cells (2,722 cells against 5,914), the tree
+builder's non-default rules cleared for the global route, and clocks back on
+M2 to M7; its global route was running when this landed.
+
+No figure below is a sign-off pass. The RTL was frozen at commit `0eb1729`;
+one change since, for a failing test, is described in `doc/plan.rst` (RTL
+freeze). Figures come from the commits named in the table and in the records
+in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off (+1.7 ps), after the threshold-swap ECO took the flow's -106.1 ps to -0.9 ps (`db3b959`); top +58.5 ps on the flow's extraction after one detailed-route pass (`509c322`; +2.0 ps after its clock tree), and -237.4 ps flat through the hierarchy (`make check-flat-timing`) | runs/search_partition_route3.rst, runs/armyworm_me_route.rst |
-| Hold at SS and FF | 0 ps | partition in sign-off met at SS, -9.6 ps at FF on 41 endpoints (over); top on the flow's extraction after one detailed-route pass -130.1 ps SS, -124.9 ps FF on the clk to axil_clk crossings (`509c322`; +10.2 ps SS, -1.1 ps FF after its clock tree) | same records |
-| Slew | 320 ps at SS (Liberty); clock 60 ps | partition in sign-off 4 pins over at SS, worst 350 ps (235 before); clock slew 82.3 ps on 3 pins at TT (over) | runs/search_partition_route3.rst |
+| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off, +5.4 ps (`c7e48fd`, after the threshold-swap ECO took the flow's -43.1 ps to +5.4 ps); top -429.4 ps in its first whole sign-off run on the `clk` to `axil_clk` crossing (`3298d89`, one detailed pass); -237.4 ps flat through the hierarchy on the earlier routed views (`509c322`, `make check-flat-timing`) | runs/search_partition_route4.rst, runs/armyworm_me_route2.rst, runs/armyworm_me_route.rst |
+| Hold at SS and FF | 0 ps | partition in sign-off +5.8 ps at SS, -1.0 ps at FF on one endpoint (`c7e48fd`, over); top in sign-off -41.6 ps at SS, -75.3 ps at FF on 465 endpoints (`3298d89`) | same records |
+| Slew | 320 ps at SS (Liberty); clock 60 ps | partition in sign-off 2 pins of one net over at SS, worst 327.1 ps, clock slew 20.5 ps (`c7e48fd`); top in sign-off 1,636 pins over, worst 2,178 ps, clock slew 81.0 ps at TT on 13 pins (`3298d89`) | runs/search_partition_route4.rst, runs/armyworm_me_route2.rst |
 | Uncertainty | 25 ps setup, 8 ps hold | in the SDCs of both modes | constraints/ |
 | Port budgets | fetch 380, source 300, results 335, AXI4-Lite 840 ps | in the SDC through `at_mean_arrival`, met at placement | runs/armyworm_me_srcport.rst |
-| Partition utilization | 53% | 52.6% routed (`98592ef`) | runs/search_partition_route3.rst |
-| Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`); the global route leaves 160 of overflow with the trunk routed first (FastRoute, `536a061`) | runs/armyworm_me_route.rst |
+| Partition utilization | 53% | 51.8% routed (`c7e48fd`, sign-off's figure) | runs/search_partition_route4.rst |
+| Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`); the global route leaves 1,636 of overflow with the clock nets held to M4 to M7 (`3298d89`), 160 with them on M2 to M7 (`536a061`) | runs/armyworm_me_route2.rst, runs/armyworm_me_route.rst |
 | SLVT share | at most 28% a level | partition 17.9% after the ECO (`db3b959`), top 17.4% after its clock tree (`313ef6e`, `make check-slvt`) | scripts/check_slvt.tcl |
 | Clock skew through the hierarchy | 100 ps | 265.8 ps at SS on routed views (`make check-skew`, top after one detailed-route pass, `509c322`), over; the top's own registers span 720 to 986 ps (97.9 ps nominal after its clock tree, placement parasitics) | runs/armyworm_me_route.rst |
-| Static IR at the virus power | partition 0.4%, top 2.0% | partition 0.26% on VDD and VSS in sign-off (runs/search_partition_route3.rst; 0.92% before the row-end straps); top early run 0.40% at the partitions and 0.60% at the worst cell (`d9a40a9`) | runs/search_partition_route3.rst, runs/armyworm_me_ir_early.rst |
+| Static IR at the virus power | partition 0.4%, top 2.0% | partition 0.26% on VDD and VSS in sign-off (`c7e48fd`); top 4.77% on VDD and 4.72% on VSS in sign-off, each partition at 78.42 mW (`3298d89`, over; the early run read 0.40% with spread currents) | runs/search_partition_route4.rst, runs/armyworm_me_route2.rst |
 | Search of one block, two references | 4,800 cycles | 4,335 cycles (`FIGURE search_cycles`) | partition bench, `test=virus` |
 | Block rate | one per 600 cycles | 389 cycles a block (`FIGURE cycles_per_block`) | top bench, `test=virus` |
-| Partition size | about 25,000 cells | 24,457 synthesized at CANDIDATES 6 (29,070 at 8) | runs/search_partition_place.rst |
+| Partition size | about 25,000 cells | 24,427 synthesized at CANDIDATES 6 since the RTL change of `doc/plan.rst` (24,457 before; 29,070 at 8) | runs/search_partition_place.rst, runs/search_partition_route4.rst |
 
 What is closed: the specification (`doc/`), the reference model, the full
 RTL, both self-checking benches (6 runs at the partition, 11 at the top, all
@@ -66,16 +73,18 @@ placement and clock tree of both levels, the partition's routing, ECO, GDS,
 extraction, views and IR (0.26%), and the project's own checks: floorplan and scan
 targets, scan shift, four-state reset, SLVT share and channel widths.
 
-What is open: the partition's hold, slew and clock-slew misses after
-routing (hold and clock slew come from the clock tree's placement at the port
-edge and in the row aligner; the tree that places those outliers is not yet
-routed); the top's detailed route (27,085 markers after one pass, 8,208 after
-two; review finding R1 stays open until a detailed route ends clean), its
-hold on routed wires and its whole sign-off run; flat timing and skew
-through the hierarchy, which now run on routed views and fail (setup -237.4
-ps and hold -77.0 ps at SS, hold -129.2 ps at FF, skew 265.8 ps); and `make
-handoff`, which needs the top's sign-off run. The open items stand in
-`signoff/pending`.
+What is open: PARTITION_OPEN the top's routing (1,636 of global-route
+overflow and 24,137 router markers after one pass with the clock nets on M4
+to M7; review finding R1 stays open until a detailed route ends clean), and
+with it the top's slew, setup, hold, LVS shorts, port-register skew and clock
+slew; the top's IR drop at the partitions (4.77%), which needs more of the
+grid than the early run showed; the DRC, routing and fault checks of the
+top's first whole run, which had not reported; flat timing and skew through
+the hierarchy, not run on this session's layouts (on the earlier ones setup
+-237.4 ps and hold -77.0 ps at SS, hold -129.2 ps at FF, skew 265.8 ps); four
+surviving mutants of the top bench and two of the partition bench
+(`doc/plan.rst`); and `make handoff`, which needs both sign-off runs on the
+same layouts. The open items stand in `signoff/pending`.
 
 ## Building and testing
 
