@@ -283,12 +283,12 @@ so their figures are estimates.
    * - ``search_partition_route4``, second run
      - partition
      - as above, with slew repaired after hold, a 12 ps ECO hold margin and the RTL change (``e40c08c``)
-     - PSECOND_SETUP
+     - +1.1 ps (sign-off)
      -
-     - PSECOND_HOLD
+     - +3.4 ps (met at every corner)
      - 0
-     - PSECOND_DRC
-     - PSECOND_NOTE
+     - not judged: its klayout was stopped by hand
+     - 27 checks pass; slew over on 26 pins at SS (350.9 ps), one 104-load net
    * - ``armyworm_me_route2``
      - top
      - clean build, clocks held to M4 to M7, rules cleared (trial), one detailed pass, final stage, first whole

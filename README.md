@@ -25,7 +25,14 @@ fresh session after the repairs, which ended the overflow at the fill port's
 edge (runs/search_partition_route4.rst). Routed to GDS with its views at
 commit `c7e48fd`, its whole `signoff run` passed 26 checks, clock slew among
 them, and missed hold by 1.0 ps at FF on one endpoint and slew by 7 ps on two
-pins of one net; the pending row for clock slew was stale. PARTITION_SECOND
+pins of one net; the pending row for clock slew was stale. A second run
+(commit `e40c08c`: slew repaired again after hold, a 12 ps ECO hold margin,
+and the RTL change below) met setup and hold at every corner in both modes,
+and missed slew on 26 pins at SS (worst 350.9 ps), the loads of one 104-load
+select net that the new synthesis drives from an `INVx5`; its DRC was not
+judged, since its klayout was stopped by hand with the top's. The routing stage
+now repairs slew with a 20% margin (commit `f3ae806`); that run was in
+progress when this landed.
 
 The top was rebuilt with the scripts of commit `3298d89` (ports on tracks,
 clock nets held to M4 to M7). Its global route left 1,636 of overflow, most of
@@ -37,12 +44,14 @@ setup (-429.4 ps on the `clk` to `axil_clk` crossing), hold (-75.3 ps at FF),
 LVS (1,204 shorts left by the router), clock skew at the ports, and IR (4.77%
 against 2.0%); structure, crossings and gate-level simulation failed on
 entries and a check that are now listed or mended, and pass when run alone
-(structure, crossings; gate-level simulation TOPGATESIM). The run was still in
-its DRC windows when this landed, so DRC, routing and the fault checks have
-not reported. The next top run takes three changes, each with its cause in
-that record: hold repair with delay cells (2,722 cells against 5,914), the tree
-builder's non-default rules cleared for the global route, and clocks back on
-M2 to M7; its global route was running when this landed.
+(structure and crossings on the same layout; gate-level simulation in all 22
+runs on the same netlists with the RTL change). The run was stopped in its
+DRC windows (161 of 628 done) to leave the machine to the partition's runs, so
+DRC, routing and the fault checks did not report. The next top run takes
+three changes, each with its cause in that record: hold repair with delay
+cells (2,722 cells against 5,914), the tree builder's non-default rules
+cleared for the global route, and clocks back on M2 to M7; its global route
+was running when this landed.
 
 No figure below is a sign-off pass. The RTL was frozen at commit `0eb1729`;
 one change since, for a failing test, is described in `doc/plan.rst` (RTL
@@ -51,9 +60,9 @@ in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off, +5.4 ps (`c7e48fd`, after the threshold-swap ECO took the flow's -43.1 ps to +5.4 ps); top -429.4 ps in its first whole sign-off run on the `clk` to `axil_clk` crossing (`3298d89`, one detailed pass); -237.4 ps flat through the hierarchy on the earlier routed views (`509c322`, `make check-flat-timing`) | runs/search_partition_route4.rst, runs/armyworm_me_route2.rst, runs/armyworm_me_route.rst |
-| Hold at SS and FF | 0 ps | partition in sign-off +5.8 ps at SS, -1.0 ps at FF on one endpoint (`c7e48fd`, over); top in sign-off -41.6 ps at SS, -75.3 ps at FF on 465 endpoints (`3298d89`) | same records |
-| Slew | 320 ps at SS (Liberty); clock 60 ps | partition in sign-off 2 pins of one net over at SS, worst 327.1 ps, clock slew 20.5 ps (`c7e48fd`); top in sign-off 1,636 pins over, worst 2,178 ps, clock slew 81.0 ps at TT on 13 pins (`3298d89`) | runs/search_partition_route4.rst, runs/armyworm_me_route2.rst |
+| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off, +1.1 ps (`e40c08c`; +5.4 ps at `c7e48fd`, where the threshold-swap ECO took the flow's -43.1 ps to +5.4 ps); top -429.4 ps in its first whole sign-off run on the `clk` to `axil_clk` crossing (`3298d89`, one detailed pass); -237.4 ps flat through the hierarchy on the earlier routed views (`509c322`, `make check-flat-timing`) | runs/search_partition_route4.rst, runs/armyworm_me_route2.rst, runs/armyworm_me_route.rst |
+| Hold at SS and FF | 0 ps | partition in sign-off met at every corner in both modes, +3.4 ps (`e40c08c`; -1.0 ps at FF on one endpoint at `c7e48fd`); top in sign-off -41.6 ps at SS, -75.3 ps at FF on 465 endpoints (`3298d89`) | same records |
+| Slew | 320 ps at SS (Liberty); clock 60 ps | partition in sign-off 26 pins of one net over at SS, worst 350.9 ps, clock slew 28.6 ps (`e40c08c`; 2 pins at 327.1 ps at `c7e48fd`); top in sign-off 1,636 pins over, worst 2,178 ps, clock slew 81.0 ps at TT on 13 pins (`3298d89`) | runs/search_partition_route4.rst, runs/armyworm_me_route2.rst |
 | Uncertainty | 25 ps setup, 8 ps hold | in the SDCs of both modes | constraints/ |
 | Port budgets | fetch 380, source 300, results 335, AXI4-Lite 840 ps | in the SDC through `at_mean_arrival`, met at placement | runs/armyworm_me_srcport.rst |
 | Partition utilization | 53% | 51.8% routed (`c7e48fd`, sign-off's figure) | runs/search_partition_route4.rst |
@@ -73,7 +82,9 @@ placement and clock tree of both levels, the partition's routing, ECO, GDS,
 extraction, views and IR (0.26%), and the project's own checks: floorplan and scan
 targets, scan shift, four-state reset, SLVT share and channel widths.
 
-What is open: PARTITION_OPEN the top's routing (1,636 of global-route
+What is open: the partition's slew (26 pins at SS in its latest sign-off
+run, whose hold and setup are met; the run with the wider slew margin was in
+progress when this landed); the top's routing (1,636 of global-route
 overflow and 24,137 router markers after one pass with the clock nets on M4
 to M7; review finding R1 stays open until a detailed route ends clean), and
 with it the top's slew, setup, hold, LVS shorts, port-register skew and clock
