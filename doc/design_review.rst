@@ -54,9 +54,9 @@ level and its ``+test`` name, with partition for the testbench
        with a picture of the markers). A clean build with the clock nets
        held to M4 to M7 left 1,636 of overflow and 24,137 markers after one
        pass, 17,797 of them in the spine (``runs/armyworm_me_route2.rst``),
-       so the clocks are back on M2 to M7, and the top's hold repair now
-       takes delay cells, which took the cells it adds from 5,914 to 2,722.
-       The finding stays open until a detailed route ends clean.
+       and with the clocks back on M2 to M7 and the top's hold repair
+       taking delay cells (2,722 cells against 5,914) the global route still
+       left 1,643, so what raised it from 160 is not yet found. The finding stays open until a detailed route ends clean.
    * - R2
      - Search points could fall outside the fetched window. With a 40-sample
        pan the zero vector lies at window x 72 (or -8), and its span reads

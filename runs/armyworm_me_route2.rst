@@ -37,7 +37,8 @@ bands; the nets most often named in the over-capacity gcells are ``row_data``, `
 result chain, and 176 of the 1,490 gcells hold a clock net. Most of the excess is horizontal, on the layers that
 the jogs from the spine's vertical buses onto the partitions' pins need, and held to M4 to M7 the clock nets take
 their horizontal runs there too. The run does not separate that from the other changes (the rules, the partition
-abstract, the ports on tracks), so the clock layers were taken back to M2 to M7 for the next run.
+abstract, the ports on tracks), so the clock layers were taken back to M2 to M7 for the next run, which did not
+lower the overflow (next section).
 
 .. image:: armyworm_me_route2_congestion.png
    :width: 300
@@ -153,4 +154,15 @@ Three changes came out of these runs, each on its cause:
   minutes or more on each rule it disabled (``runs/search_partition_route4.rst``).
 - Clocks on M2 to M7 again, as above.
 
-Its global route started at 16:29 and had not ended when this landed.
+Its global route (the clock-tree stage and this one of commit ``569b0e8``, a separate checkout, 8 threads) took 1
+hour 58 minutes::
+
+    non-default rules cleared on 193 clock nets
+    clock trunk: 44 nets routed first, the longest against its span 1.22 times (clk_row_2_net)
+    route_congestion.rpt: 1,494 gcells over capacity, 1,643 of overflow (1,275 horizontal, 368 vertical)
+
+By x, 706 of the overflow lies at 180 to 200 um and 855 at 200 to 220 um, as before. So neither the clock layers nor
+the 3,192 fewer hold cells changed the overflow: the route of ``runs/armyworm_me_route.rst`` (160) and these two
+(1,636 and 1,643) differ in the rules cleared, the partition abstract (written from the partition's clock-tree
+database here, from its final database there) and the ports on tracks, and which of those raised it is not yet
+found. Its detailed route was not run.

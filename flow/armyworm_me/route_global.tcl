@@ -18,8 +18,9 @@ set_propagated_clock [all_clocks]
 # FastRoute (fastroute.tcl)
 source flow/armyworm_me/fastroute.tcl
 # Clocks on M2 to M7, as signals. A global route with them held to M4 to M7 (commit 3298d89, the tree's rules
-# cleared) left 1,636 of overflow in the spine, 1,207 of it on the horizontal layers that the jogs onto the
-# partitions' pins and the M7 buses need, against 160 with M2 to M7 (runs/armyworm_me_route.rst).
+# cleared) left 1,636 of overflow in the spine, against 160 for the route of runs/armyworm_me_route.rst with them on
+# M2 to M7; back on M2 to M7, with the delay cells of the clock-tree stage, the route left 1,643
+# (runs/armyworm_me_route2.rst), so the layer bound was not what raised the overflow, and that cause is not yet found.
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 # M7 holds through wires only, in the spine and over the port bands, with no pins to reach, so less of it is kept

@@ -50,8 +50,10 @@ DRC windows (161 of 628 done) to leave the machine to the partition's runs, so
 DRC, routing and the fault checks did not report. The next top run takes
 three changes, each with its cause in that record: hold repair with delay
 cells (2,722 cells against 5,914), the tree builder's non-default rules
-cleared for the global route, and clocks back on M2 to M7; its global route
-was running when this landed.
+cleared for the global route, and clocks back on M2 to M7. Its global route
+(1 hour 58 minutes) left 1,643 of overflow, as many as with the clocks on M4
+to M7, so neither the clock layers nor the hold cells raised the overflow
+from the 160 of `536a061`; that cause is not yet found.
 
 No figure below is a sign-off pass. The RTL was frozen at commit `0eb1729`;
 one change since, for a failing test, is described in `doc/plan.rst` (RTL
