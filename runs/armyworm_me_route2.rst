@@ -166,3 +166,12 @@ the 3,192 fewer hold cells changed the overflow: the route of ``runs/armyworm_me
 (1,636 and 1,643) differ in the rules cleared, the partition abstract (written from the partition's clock-tree
 database here, from its final database there) and the ports on tracks, and which of those raised it is not yet
 found. Its detailed route was not run.
+
+FastRoute's first route alone (no congestion iterations, 1 thread) on this clock-tree database::
+
+    rules kept      usage 1,226,280   overflow 62,802   778,150 um
+    rules cleared   usage 1,221,246   overflow 61,687   778,136 um
+
+so the cleared rules are not the cause either; the first route of the clock-tree database of commit ``313ef6e``
+(``runs/armyworm_me_route.rst``) had 72,127 of overflow before the iterations that brought it to 160, so this
+placement starts lower and ends higher, and the iterations are where to look next.
