@@ -299,6 +299,15 @@ so their figures are estimates.
      - 1,636
      - 24,137 router markers after one pass; sign-off DRC not reported when landed
      - slew over on 1,636 pins, 1,204 LVS shorts, IR 4.77%
+   * - ``search_partition_route4``, third run
+     - partition
+     - as above, slew repaired with a 20% margin (``f3ae806``); whole sign-off run
+     - +0.4 ps (sign-off)
+     - 0
+     - +0.2 ps (every corner)
+     - 0
+     - passes
+     - SIGNOFF PASS, 29 checks; IR 0.26%, 51.8% utilization
 
-``signoff.csv`` beside this file is written by ``signoff run --record`` (the second run of
+``signoff.csv`` beside this file is written by ``signoff run --record`` (the third run of
 ``search_partition_route4``), not by hand.

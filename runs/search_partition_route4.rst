@@ -146,3 +146,33 @@ On a fresh global route of the repaired database that net reads 294.8 ps at SS, 
 350.9 ps; the repairs, with a 10% margin (288 ps) on the first global route's wires, left it, and the ECO has no
 faster flavour for an SLVT driver. The routing stage now
 repairs slew with a 20% margin (commit ``f3ae806``); its run was in progress when this landed.
+
+Third run: slew with a 20% margin (commit ``f3ae806``), signed off
+------------------------------------------------------------------
+
+The same flow with the routing stage's slew repairs at a 20% margin, from the clock-tree database of the second run
+(same synthesis), in the project's build folder, 8 threads (55 minutes from the clock tree to the views)::
+
+    route_repair: slew 92 buffers in 45 nets at placement parasitics, 116 in 60 nets at the global route's;
+                  hold 103 cells; no slew repair needed after hold
+    second global route (new session): 0 overflow, 49 s; setup -63.08 ps
+    [INFO DRT-0199]   Number of violations = 8075.  1160.  771.  38.  3.  0.
+    utilization 51.8% (11439 of 22082 um2); cells 27,339, SLVT 19.1%
+    ECO before: setup -43.85 ps, hold -1.50 ps SS, -3.20 ps FF
+    ECO: 343 cells to SLVT, 2 to a slower flavour, none moved
+    ECO after:  setup +0.40 ps, hold +7.73 ps SS, +0.23 ps FF
+
+``signoff run signoff/search_partition.toml -j 10 --record`` (16 minutes), with no pending row for the partition::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    ...
+    SIGNOFF PASS search_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Figures of the run (``runs/signoff.csv``): setup +0.4 ps and hold +0.2 ps, both the worst over every corner and
+both modes; IR 0.26% on VDD and VSS; clock slew 23.0 ps; clock skew 120.8 ps; 256,277 um of wire; 0 router and 0 DRC
+violations; 78.40 mW at the virus workload. The margins are thin: hold inside a block can read a few ps worse in
+flat timing of the whole chip than alone, and the project's flat timing has not been run on this partition.
+The mutants check passed with the two known survivors of ``doc/plan.rst``.

@@ -16,23 +16,19 @@ cells coloured by unit (runs/search_partition_place.rst).*
 
 ## Status
 
-The design is **not signed off**. On a new machine both levels were built
-again from this repository, from synthesis on.
+The design is **not signed off**: the partition is, the top is not. On a
+new machine both levels were built again from this repository, from
+synthesis on.
 
-The partition's clock tree now places the tree's outliers, its hold repair may
-take the kit's delay cells, and its routing stage routes every net again in a
-fresh session after the repairs, which ended the overflow at the fill port's
-edge (runs/search_partition_route4.rst). Routed to GDS with its views at
-commit `c7e48fd`, its whole `signoff run` passed 26 checks, clock slew among
-them, and missed hold by 1.0 ps at FF on one endpoint and slew by 7 ps on two
-pins of one net; the pending row for clock slew was stale. A second run
-(commit `e40c08c`: slew repaired again after hold, a 12 ps ECO hold margin,
-and the RTL change below) met setup and hold at every corner in both modes,
-and missed slew on 26 pins at SS (worst 350.9 ps), the loads of one 104-load
-select net that the new synthesis drives from an `INVx5`; its DRC was not
-judged, since its klayout was stopped by hand with the top's. The routing stage
-now repairs slew with a 20% margin (commit `f3ae806`); that run was in
-progress when this landed.
+**The partition `search_partition` is signed off**: its whole `signoff run`
+on the layout of commit `f3ae806` ends in SIGNOFF PASS, 29 checks, with setup
++0.4 ps and hold +0.2 ps over every corner and both modes, IR 0.26% and no
+router or DRC violation (runs/search_partition_route4.rst, third run). Its
+clock tree places the tree's outliers, its hold repair may take the kit's
+delay cells, its routing stage routes every net again in a fresh session
+after the repairs, and slew is repaired with a 20% margin. Two earlier runs
+of this session (commits `c7e48fd` and `e40c08c`) missed hold by 1.0 ps and
+slew on one net; the record gives both.
 
 The top was rebuilt with the scripts of commit `3298d89` (ports on tracks,
 clock nets held to M4 to M7). Its global route left 1,636 of overflow, most of
@@ -55,49 +51,49 @@ cleared for the global route, and clocks back on M2 to M7. Its global route
 to M7, so neither the clock layers nor the hold cells raised the overflow
 from the 160 of `536a061`; that cause is not yet found.
 
-No figure below is a sign-off pass. The RTL was frozen at commit `0eb1729`;
+The partition's figures below come from its passing sign-off run; no top
+figure is a sign-off pass. The RTL was frozen at commit `0eb1729`;
 one change since, for a failing test, is described in `doc/plan.rst` (RTL
 freeze). Figures come from the commits named in the table and in the records
 in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off, +1.1 ps (`e40c08c`; +5.4 ps at `c7e48fd`, where the threshold-swap ECO took the flow's -43.1 ps to +5.4 ps); top -429.4 ps in its first whole sign-off run on the `clk` to `axil_clk` crossing (`3298d89`, one detailed pass); -237.4 ps flat through the hierarchy on the earlier routed views (`509c322`, `make check-flat-timing`) | runs/search_partition_route4.rst, runs/armyworm_me_route2.rst, runs/armyworm_me_route.rst |
-| Hold at SS and FF | 0 ps | partition in sign-off met at every corner in both modes, +3.4 ps (`e40c08c`; -1.0 ps at FF on one endpoint at `c7e48fd`); top in sign-off -41.6 ps at SS, -75.3 ps at FF on 465 endpoints (`3298d89`) | same records |
-| Slew | 320 ps at SS (Liberty); clock 60 ps | partition in sign-off 26 pins of one net over at SS, worst 350.9 ps, clock slew 28.6 ps (`e40c08c`; 2 pins at 327.1 ps at `c7e48fd`); top in sign-off 1,636 pins over, worst 2,178 ps, clock slew 81.0 ps at TT on 13 pins (`3298d89`) | runs/search_partition_route4.rst, runs/armyworm_me_route2.rst |
+| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off, +0.4 ps (`f3ae806`, after the threshold-swap ECO took the flow's -43.9 ps to +0.4 ps); top -429.4 ps in its first whole sign-off run on the `clk` to `axil_clk` crossing (`3298d89`, one detailed pass); -237.4 ps flat through the hierarchy on the earlier routed views (`509c322`, `make check-flat-timing`) | runs/search_partition_route4.rst, runs/armyworm_me_route2.rst, runs/armyworm_me_route.rst |
+| Hold at SS and FF | 0 ps | partition in sign-off met at every corner in both modes, +0.2 ps (`f3ae806`); top in sign-off -41.6 ps at SS, -75.3 ps at FF on 465 endpoints (`3298d89`) | same records |
+| Slew | 320 ps at SS (Liberty); clock 60 ps | partition in sign-off met, clock slew 23.0 ps (`f3ae806`); top in sign-off 1,636 pins over, worst 2,178 ps, clock slew 81.0 ps at TT on 13 pins (`3298d89`) | runs/search_partition_route4.rst, runs/armyworm_me_route2.rst |
 | Uncertainty | 25 ps setup, 8 ps hold | in the SDCs of both modes | constraints/ |
 | Port budgets | fetch 380, source 300, results 335, AXI4-Lite 840 ps | in the SDC through `at_mean_arrival`, met at placement | runs/armyworm_me_srcport.rst |
-| Partition utilization | 53% | 51.8% routed (`c7e48fd`, sign-off's figure) | runs/search_partition_route4.rst |
+| Partition utilization | 53% | 51.8% routed (`f3ae806`, sign-off's figure) | runs/search_partition_route4.rst |
 | Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`); the global route leaves 1,636 of overflow with the clock nets held to M4 to M7 (`3298d89`), 160 with them on M2 to M7 (`536a061`) | runs/armyworm_me_route2.rst, runs/armyworm_me_route.rst |
 | SLVT share | at most 28% a level | partition 17.9% after the ECO (`db3b959`), top 17.4% after its clock tree (`313ef6e`, `make check-slvt`) | scripts/check_slvt.tcl |
 | Clock skew through the hierarchy | 100 ps | 265.8 ps at SS on routed views (`make check-skew`, top after one detailed-route pass, `509c322`), over; the top's own registers span 720 to 986 ps (97.9 ps nominal after its clock tree, placement parasitics) | runs/armyworm_me_route.rst |
-| Static IR at the virus power | partition 0.4%, top 2.0% | partition 0.26% on VDD and VSS in sign-off (`c7e48fd`); top 4.77% on VDD and 4.72% on VSS in sign-off, each partition at 78.42 mW (`3298d89`, over; the early run read 0.40% with spread currents) | runs/search_partition_route4.rst, runs/armyworm_me_route2.rst |
+| Static IR at the virus power | partition 0.4%, top 2.0% | partition 0.26% on VDD and VSS in sign-off (`f3ae806`); top 4.77% on VDD and 4.72% on VSS in sign-off, each partition at 78.42 mW (`3298d89`, over; the early run read 0.40% with spread currents) | runs/search_partition_route4.rst, runs/armyworm_me_route2.rst |
 | Search of one block, two references | 4,800 cycles | 4,335 cycles (`FIGURE search_cycles`) | partition bench, `test=virus` |
 | Block rate | one per 600 cycles | 389 cycles a block (`FIGURE cycles_per_block`) | top bench, `test=virus` |
 | Partition size | about 25,000 cells | 24,427 synthesized at CANDIDATES 6 since the RTL change of `doc/plan.rst` (24,457 before; 29,070 at 8) | runs/search_partition_place.rst, runs/search_partition_route4.rst |
 
 What is closed: the specification (`doc/`), the reference model, the full
-RTL, both self-checking benches (6 runs at the partition, 11 at the top, all
-passing, with line and branch coverage and mutants passing at both levels),
-constraints by mode, synthesis, floorplan, power grid, scan stitching,
-placement and clock tree of both levels, the partition's routing, ECO, GDS,
-extraction, views and IR (0.26%), and the project's own checks: floorplan and scan
-targets, scan shift, four-state reset, SLVT share and channel widths.
+RTL, both self-checking benches (with line and branch coverage and mutants
+passing at both levels), constraints by mode, synthesis, floorplan, power
+grid, scan stitching, placement and clock tree of both levels, the whole
+partition to its signed-off layout and views (SIGNOFF PASS at `f3ae806`), and
+the project's own checks: floorplan and scan targets, scan shift, four-state
+reset, SLVT share and channel widths.
 
-What is open: the partition's slew (26 pins at SS in its latest sign-off
-run, whose hold and setup are met; the run with the wider slew margin was in
-progress when this landed); the top's routing (1,636 of global-route
-overflow and 24,137 router markers after one pass with the clock nets on M4
-to M7; review finding R1 stays open until a detailed route ends clean), and
-with it the top's slew, setup, hold, LVS shorts, port-register skew and clock
-slew; the top's IR drop at the partitions (4.77%), which needs more of the
-grid than the early run showed; the DRC, routing and fault checks of the
-top's first whole run, which had not reported; flat timing and skew through
-the hierarchy, not run on this session's layouts (on the earlier ones setup
--237.4 ps and hold -77.0 ps at SS, hold -129.2 ps at FF, skew 265.8 ps); four
-surviving mutants of the top bench and two of the partition bench
-(`doc/plan.rst`); and `make handoff`, which needs both sign-off runs on the
-same layouts. The open items stand in `signoff/pending`.
+What is open: the top, to be built again around the signed-off partition;
+its routing (1,636 of global-route overflow with the clock nets on M4 to M7
+and 1,643 with them on M2 to M7, against 160 in an earlier route, and 24,137
+router markers after one pass; review finding R1 stays open until a detailed
+route ends clean), and with it the top's slew, setup, hold, LVS shorts,
+port-register skew and clock slew; the top's IR drop at the partitions
+(4.77%), which needs more of the grid than the early run showed; the DRC,
+routing and fault checks of the top's first whole run, which did not report;
+flat timing and skew through the hierarchy, not run on this session's layouts
+(on the earlier ones setup -237.4 ps and hold -77.0 ps at SS, hold -129.2 ps
+at FF, skew 265.8 ps); four surviving mutants of the top bench and two of the
+partition bench (`doc/plan.rst`); and `make handoff`, which needs both
+sign-off runs on the same layouts. The open items stand in `signoff/pending`.
 
 ## Building and testing
 
