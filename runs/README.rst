@@ -287,7 +287,7 @@ so their figures are estimates.
      -
      - +3.4 ps (met at every corner)
      - 0
-     - not judged: its klayout was stopped by hand
+     - not judged: its klayout was stopped with the top's DRC
      - 27 checks pass; slew over on 26 pins at SS (350.9 ps), one 104-load net
    * - ``armyworm_me_route2``
      - top

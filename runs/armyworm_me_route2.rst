@@ -67,7 +67,7 @@ of those in the fetch port's logic at slot 3:
 Final stage
 -----------
 
-The final stage's three scripts ran by hand in the project's build folder on this route, with the partition's views
+The final stage's three scripts ran outside make in the project's build folder on this route, with the partition's views
 of ``runs/search_partition_route4.rst`` (commit ``c7e48fd``), since the stage stamps do not cover the trial's
 global route (5 minutes). Timing on the flow's extraction:
 

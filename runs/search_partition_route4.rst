@@ -138,7 +138,7 @@ views)::
 
 Hold and setup are now met at every corner in both modes (setup +1.1 ps, hold +3.4 ps; IR 0.26%, utilization
 51.8%, clock slew 28.6 ps, ``runs/signoff.csv``), and every other check passed but DRC, which ended in an error
-(``klayout exited with 1: SIGTERM``): its klayout was stopped by hand along with the top's DRC windows
+(``klayout exited with 1: SIGTERM``): its klayout was stopped along with the top's DRC windows
 (``runs/armyworm_me_route2.rst``), so the DRC of this layout was not judged.
 The slew misses are the loads of ``u_row_aligner/_1358_``, a select net of 104 loads that the new synthesis gives
 an ``INVx5`` (the first run's netlist had a 120-load net there from an ``AND2x4``, which stayed under the limit).
