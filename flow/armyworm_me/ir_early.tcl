@@ -14,10 +14,10 @@ set out $::env(TOP_BUILD)/ir_early/$view
 file mkdir $out
 
 # Partition view for the solver
-# The solver feeds an instance at the centre of each of its supply pin shapes. The abstract's M6 straps run the
-# partition's full width, so its whole current would enter at one column in the middle, 5 um from the nearest top
-# strap of one net. The spread view splits each strap into 5.4 um pieces, which spreads the current along the strap
-# as the partition's cells draw it. The abstract view keeps the straps as they are.
+# The solver feeds an instance at the centre of each of its supply pin shapes. An abstract whose M6 straps run the
+# partition's full width has its whole current enter at one column in the middle, 5 um from the nearest top strap of
+# one net. The spread view splits each strap into 5.4 um pieces, which spreads the current along the strap as the
+# partition's cells draw it. The partition's abstract now gives its straps in such pieces, so both views agree.
 if {$view eq "spread"} {
     set text [read [open $::env(TOP_PARTITION_LEF)]]
     set spread {}

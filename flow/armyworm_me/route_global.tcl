@@ -26,6 +26,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # M7 holds through wires only, in the spine and over the port bands, with no pins to reach, so less of it is kept
 # back.
 set_global_routing_layer_adjustment M7 0.10
+# M6 over the port bands carries only the jogs from the buses to the spine, with no pins to reach. The partitions'
+# M6 supply straps already take about five of the nine tracks in each gcell that they cross, and with a quarter held
+# back those gcells kept three: 748 of the 1,490 gcells over capacity in the route of runs/armyworm_me_route2.rst are
+# such horizontal gcells at 194 to 200 and 212 to 218 um.
+set_global_routing_layer_adjustment M6 0.05
 
 # The clock tree builder's non-default rules (double spacing) come off the clock nets. FastRoute disables such a rule
 # on one congested net at a time (GRT-0273) and runs its congestion iterations again: the global route that printed

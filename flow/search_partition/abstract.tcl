@@ -123,6 +123,33 @@ if {$corner eq "SS"} {
   }
   regexp $pattern $obstructions -> head left middle right tail
   regsub $pattern $obstructions "\\1\\2\\3[format %.3f $band_west]\\5" obstructions
+
+  # Supply pins in 5.4 um pieces
+  # The IR solver feeds a block at the middle of each of its supply pin shapes. With each M6 strap as one shape,
+  # a partition's whole current entered the top's grid along one column at its centre, where the partition's cells
+  # draw it along the straps' whole length (runs/armyworm_me_ir_early.rst). The pieces abut, so the metal is the same.
+  set piece 5.4
+  set supply ""
+  set split {}
+  foreach line [split $pins "\n"] {
+    if {[regexp {^\s*PIN (VDD|VSS)\s*$} $line]} {
+      set supply 1
+    } elseif {[regexp {^\s*END (VDD|VSS)\s*$} $line]} {
+      set supply ""
+    }
+    if {$supply ne "" && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+      if {$x2 - $x1 <= $y2 - $y1} {
+        error "supply pin shape $x1 $y1 $x2 $y2 is not a horizontal strap"
+      }
+      for {set x $x1} {$x2 - $x > 1e-6} {set x [expr {$x + $piece}]} {
+        lappend split [format "%sRECT %.3f %s %.3f %s ;" $indent $x $y1 [expr {min($x + $piece, $x2)}] $y2]
+      }
+      continue
+    }
+    lappend split $line
+  }
+  set pins [join $split "\n"]
+
   set stream [open $lef w]
   puts -nonewline $stream $pins$obstructions
   close $stream
