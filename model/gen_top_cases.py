@@ -84,6 +84,7 @@ class Run:
         self.sofs = []
         self.segments = [[]]
         self.needs = [[]]
+        self.timed = False
 
     def place(self, plane, stride, high, offset):
         """Put a reference plane in memory and return its base.
@@ -192,6 +193,8 @@ class Run:
         write_words(directory / "results.memh", results, 96)
         write_words(directory / "requests.memh", [(length << 40) | address for address, length in requests], 48)
         write_words(directory / "needs.memh", needs, 32)
+        if self.timed:
+            write_words(directory / "groups.memh", groups, 32)
         self.write_memory(directory / "memory.memh", requests)
         return len(results) // 2, len(requests), groups
 
@@ -272,16 +275,23 @@ def add_whole_plane_frame(run, planes, source10, starts, lam):
     return pset
 
 
-def partitions_where(run, pset, condition):
-    """Partitions that search at least one block of the run's last frame for which condition holds."""
-    first = sum(p.blocks for p, _ in run.segments[-1][:-1])
-    partitions = set()
+def frame_outcomes(run, pset):
+    """Descriptor and search outcome of each block of the run's last frame."""
+    outcomes = []
     for n in range(pset.blocks):
         block_y, block_x = divmod(n, pset.width_blocks)
         descriptor = frame.block_descriptor(pset, block_x, block_y, 0)
         windows = [frame.read_window(run.memory, pset, ref, descriptor.wx[ref], descriptor.wy[ref])
                    for ref in range(2)]
-        outcome = search.search_block(descriptor, windows, run.segments[-1][-1][1][n])
+        outcomes.append((descriptor, search.search_block(descriptor, windows, run.segments[-1][-1][1][n])))
+    return outcomes
+
+
+def partitions_where(run, pset, condition):
+    """Partitions that search at least one block of the run's last frame for which condition holds."""
+    first = sum(p.blocks for p, _ in run.segments[-1][:-1])
+    partitions = set()
+    for n, (descriptor, outcome) in enumerate(frame_outcomes(run, pset)):
         if condition(descriptor, outcome.references):
             partitions.add((first + n) % 8)
     return partitions
@@ -346,6 +356,33 @@ def add_zero_right_frame(run, scene):
         return zero_x > 64 and 0 <= zero_y <= 32 and (results[1].x, results[1].y) != (60, 16)
 
     assert len(partitions_where(run, pset, missed)) == 8
+
+
+def add_right_edge_frame(run):
+    """Noise frame with identical references whose searches centre on window x 64.
+
+    The start point (64, 12) holds a partial copy of the source, so every
+    block but block 0 keeps it as the expansion's centre. There the points
+    right of the range are skipped, while (0, 4) reads the clamped group at
+    x0 = 65 - C. Block 0 has a whole copy at its zero vector (0, 0) and
+    runs fewer groups.
+    """
+    rng = run.rng
+    source8 = rng.integers(0, 256, (16, 16))
+    source10 = source8 * 4 + rng.integers(0, 4, (16, 16))
+    plane = rng.integers(0, 256, (48, 80))
+    plant(plane, source8, 64, 12, 0.6, rng)
+    plant(plane, source8, 0, 0, 1.0, rng)
+    pset = add_whole_plane_frame(run, [plane, plane], source10, [(64, 12), (64, 12)], 2)
+
+    edge_group = (65 - search.CANDIDATES, 16)
+    for n, (_, outcome) in enumerate(frame_outcomes(run, pset)):
+        for result in outcome.references:
+            if n == 0:
+                assert (result.x, result.y) == (0, 0)
+            else:
+                assert (result.x, result.y) == (64, 12) and not result.raster and result.rounds == 1
+                assert edge_group in result.groups
 
 
 def build_runs():
@@ -449,6 +486,12 @@ def build_runs():
         frames.append((10, 6, [(5 - n, 3), (-4, n - 2)], errors[n],
                        dict(lam=100, offsets=(0x20 * n + 1, 0xFC4 - n))))
     runs.append(simple_run("virus", 21, frames, noise=True))
+
+    # Search time against group count, the expansion centred on the right edge
+    search_time = Run("search_time", 22)
+    search_time.timed = True
+    add_right_edge_frame(search_time)
+    runs.append(search_time)
     return runs
 
 

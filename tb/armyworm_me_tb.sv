@@ -275,6 +275,7 @@ module armyworm_me_tb;
   // Run description
   logic [31:0] run_info [0:159];
   logic [39:0] set_words [0:1023];
+  logic [31:0] group_counts [0:4095];
   string       test;
 
   function automatic int sets();
@@ -886,6 +887,38 @@ module armyworm_me_tb;
     finish_run(32'h0, 32'hF, sets());
   endtask
 
+  // Both references of every block are the same, so each reference's group
+  // covers the other's loop and a search reads its groups back to back.
+  // Blocks n and n + 8 share a partition and their fetches take the same
+  // time, so their results lie eight fetches apart plus 16 cycles for each
+  // group that block n + 8 has more.
+  task automatic run_search_time();
+    int blocks;
+    longint spacing;
+    longint first_spacing;
+    program_set(0);
+    off_edge();
+    beat_limit = source_total;
+    follow_takes(0, sets() - 1);
+    wait_results(result_total);
+
+    blocks = result_total / 2;
+    first_spacing = 0;
+    for (int n = 0; n + 8 < blocks; n++) begin
+      spacing = u_results.word_cycle[2 * (n + 8)] - u_results.word_cycle[2 * n]
+              - 16 * (longint'(group_counts[n + 8]) - longint'(group_counts[n]));
+      $display("search_time: blocks %0d and %0d, %0d and %0d groups, %0d cycles apart less the group difference",
+               n, n + 8, group_counts[n], group_counts[n + 8], spacing);
+      if (n == 0) begin
+        first_spacing = spacing;
+      end else if (spacing != first_spacing) begin
+        fail($sformatf("blocks %0d and %0d lie %0d cycles apart less the group difference, blocks 0 and 8 %0d",
+                       n, n + 8, spacing, first_spacing));
+      end
+    end
+    finish_run(32'h0, 32'hF, sets());
+  endtask
+
   initial begin
     string cases;
     if (!$value$plusargs("cases=%s", cases)) begin
@@ -926,6 +959,9 @@ module armyworm_me_tb;
       "virus": begin
         latency = 8'd16;
       end
+      "search_time": begin
+        $readmemh({cases, "/", test, "/groups.memh"}, group_counts);
+      end
       default: begin
       end
     endcase
@@ -943,6 +979,7 @@ module armyworm_me_tb;
       "register_race": run_register_race();
       "frame_change": run_stream(32'h0);
       "virus": run_virus();
+      "search_time": run_search_time();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end
