@@ -76,7 +76,8 @@
       "+test=short_frame",
       "+test=register_race",
       "+test=frame_change",
-      "+test=virus"
+      "+test=virus",
+      "+test=search_time"
     ]
   },
   "spec": "doc/plan.rst",
