@@ -607,6 +607,12 @@ alone, independently of the RTL. The runs are chosen by ``+test=NAME``:
    * - ``virus``
      - Noise-textured frames back to back, fetch without stalls, prints
        ``FIGURE cycles_per_block N``, which must be at most 600
+   * - ``search_time``
+     - A 5x3 frame whose two references are one plane, so that each search
+       reads its groups back to back, with every expansion but block 0's
+       centred on window x 64. The result words of blocks n and n + 8, which
+       share a partition, must lie eight fetches apart plus 16 cycles for
+       each group that the model gives block n + 8 over block n
 
 Both benches also assert that no handshake completes while its reset pin is
 low, and the partition asserts that no window read leaves the window. The
@@ -642,24 +648,58 @@ signoff`` rebuilds every level from a clean checkout to GDS and runs the
 command and these scripts. Until one such run passes at every level, each miss
 stands in ``signoff/pending`` with its figure.
 
-A known weakness of the partition bench: the mutants check passes, but two of
-its mutants survive, ``u_sequencer.generate_toggle`` stuck at 1 and inverted
-(``rtl/search_sequencer.sv``), in the partition's whole sign-off run recorded
-in ``runs/search_partition_route3.rst``. Both change only which reference's
-group goes first when both are ready, which ``doc/search.rst`` (Pipeline and
-interleave) says changes timing only. The bench checks each block's results
-and the longest search against 4,800 cycles, not the alternation itself, so a
-check of the order of groups is still to be written.
+The partition bench has a known weakness. Its mutants check passes, but two
+of its mutants survive, ``u_sequencer.generate_toggle`` stuck at 1 and inverted
+(``rtl/search_sequencer.sv``), in ``signoff run signoff/search_partition.toml
+--only bench,mutants`` at commit ``6a97241`` as in the partition's earlier
+whole sign-off runs. Both change only which reference the generator serves
+first when both need a group at once, as at the start of a search. Every
+result word stays the same, because a reference's result depends on its own
+groups alone (*Search program*, section Pipeline and interleave), and only the
+end of some searches moves. On copies of the RTL with each mutant applied, the
+first moves one block of the ``edges`` run by 10 cycles, and the second moves
+blocks of the ``edges`` and ``source_stall`` runs by 10 to 30 cycles. That
+section leaves the order free, and a bench may not reach inside the design,
+so no check of specified behaviour can catch them. They are left as survivors.
 
-The top bench has the same kind of weakness. In the top's first whole
-sign-off run (``runs/armyworm_me_route2.rst``) the mutants check passed with
-four survivors: ``u_fill_port.holding`` stuck at 1 after it is set
-(``rtl/fill_port.sv``, line 138, in partition 2), bit 6 of ``fold_x`` stuck at
-0 in the sequencer's candidate sum (``rtl/search_sequencer.sv``, line 132, in
-partition 0), ``u_cost_select.step_busy`` inverted (``rtl/cost_select.sv``,
-line 141, in partition 3) and ``u_dispatcher.window_rst_n`` stuck at 1
-(``rtl/dispatcher.sv``, line 213). Why the bench misses each of them has not
-been worked out, and the tests that would kill them are still to be written.
+The top bench had four survivors in the top's first whole sign-off run
+(``runs/armyworm_me_route2.rst``). The ``search_time`` run kills one of them,
+bit 6 of ``fold_x`` stuck at 0 in the sum of the expansion point (4, 4)
+(``rtl/search_sequencer.sv``, line 132, in partition 0). When the expansion is
+centred on window x 64, that point lies outside the range and is skipped, but
+the mutant reads it as inside and evaluates the clamped group at x0 = 65 - C.
+The point (0, 4) has read the same group before it, and the running best only
+moves to a lower cost, so every result stays the same and the search only
+reads 16 more cycles for each reference. No earlier run centred an expansion
+on x 64 in partition 0, and none timed a search more closely than the
+4,800-cycle bound. In ``signoff run signoff/armyworm_me.toml --only
+bench,mutants`` at commit ``6a97241`` the mutant fails in ``search_time``,
+and the other three survive. Each of them changes no port for any input that
+*Armyworm-ME interface* allows:
+
+* ``u_fill_port.holding`` stuck at 1 after it is set (``rtl/fill_port.sv``,
+  line 138, in partition 2) sets ``holding`` in every cycle but a swap. It
+  differs from the design only between a swap or a reset and the next
+  descriptor. There ``free`` rises as in the design, and a swap would need
+  240 window beats without a descriptor, which the dispatcher never sends.
+* ``u_cost_select.step_busy`` inverted (``rtl/cost_select.sv``, line 141, in
+  partition 3) acts on the enable of ``difference_y`` alone. That register is
+  read only in the cycle after a busy cycle, and there the mutant holds the
+  value that it loaded in the cycle before the busy ones. That value equals
+  what the design loads, because ``step_y`` and ``step_predictor_y`` change
+  only when a group is issued, at most once in 16 cycles.
+* ``u_dispatcher.window_rst_n`` stuck at 1 (``rtl/dispatcher.sv``, line 213)
+  takes the reset from ``frame_start`` alone, which then copies
+  ``frame_taken`` during the reset. The two differ only at the first edge of
+  a reset that follows a take, and the one cycle of ``frame_start`` that this
+  leaves reaches ``gm_predictor`` while its own reset, a register copy of the
+  core reset like the dispatcher's, still holds it. This is so whenever
+  ``rst_n`` stays low for two cycles, as *Armyworm-ME interface*, section
+  Clocks and resets, requires.
+
+On copies of the RTL with each of these three applied, every output port
+matched the design's in every cycle of all twelve runs of the top bench. They
+are left as survivors.
 
 RTL freeze
 ~~~~~~~~~~
