@@ -91,9 +91,11 @@ port-register skew and clock slew; the top's IR drop at the partitions
 routing and fault checks of the top's first whole run, which did not report;
 flat timing and skew through the hierarchy, not run on this session's layouts
 (on the earlier ones setup -237.4 ps and hold -77.0 ps at SS, hold -129.2 ps
-at FF, skew 265.8 ps); four surviving mutants of the top bench and two of the
-partition bench (`doc/plan.rst`); and `make handoff`, which needs both
-sign-off runs on the same layouts. The open items stand in `signoff/pending`.
+at FF, skew 265.8 ps); three surviving mutants of the top bench, which change
+no port for any input that the interface allows, and two of the partition
+bench, which move only the end of a search (`doc/plan.rst`); and
+`make handoff`, which needs both sign-off runs on the same layouts. The open
+items stand in `signoff/pending`.
 
 ## Building and testing
 
