@@ -64,8 +64,16 @@ proc tree_outliers {block microns} {
     lappend tree_nets $net
   }
   # Buffers into the box of their sinks
+  # A gated tree's root stays beside its clock gate, since an ICGx1 can't drive
+  # the wire. Moved 19 to 27 um away, the row aligner's three roots took 60 to
+  # 87 ps from their gates at sign-off, against about 33 ps for the others, and
+  # the partition's clock spread was 121 ps.
   foreach net $tree_nets {
     set inst [[$net getFirstOutput] getInst]
+    set feed [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$feed ne "NULL" && [string match ICG* [[[$feed getInst] getMaster] getName]]} {
+      continue
+    }
     set xs {}
     set ys {}
     foreach pin [clock_sinks $net] {
