@@ -308,6 +308,15 @@ so their figures are estimates.
      - 0
      - passes
      - SIGNOFF PASS, 29 checks; IR 0.26%, 51.8% utilization
+   * - ``search_partition_route5``
+     - partition
+     - clock tree with the gated roots beside their gates, routing, ECO, whole sign-off run (``f139b0f``)
+     - +3.6 ps (sign-off)
+     - 0
+     - +1.8 ps (every corner)
+     - 0
+     - passes
+     - SIGNOFF PASS, 29 checks; clock skew 60.0 ps (120.8 before)
 
-``signoff.csv`` beside this file is written by ``signoff run --record`` (the third run of
-``search_partition_route4``), not by hand.
+``signoff.csv`` beside this file is written by ``signoff run --record`` (the partition's run of
+``search_partition_route5``), not by hand.
