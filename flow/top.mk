@@ -113,10 +113,10 @@ top-cts: top-place
 # Routing from the clock tree: the global route with the trunk first, then the detailed route on its guides, each a
 # stage of its own, so that the detailed route can be run again without the hour of global route. The detailed
 # router's last iteration and threads are settings of its stage alone. TOP_DROUTE_PASSES is the router's
-# -droute_end_iter, its last iteration counted from 0, so 0 gives one pass, the first, which routes every net (37
-# minutes on 10 threads; two passes took 1 hour 40 minutes). That takes the top to a GDS in one session, with the
-# violations that remain counted; more passes are for a run of this stage alone from the global route's database.
-TOP_DROUTE_PASSES ?= 0
+# -droute_end_iter, its last iteration counted from 0, so 1 gives two passes: the first routes every net and the
+# second repairs (1 hour 8 minutes on 10 threads, 25,487 then 9,223 markers, runs/armyworm_me_route3.rst). Later
+# passes are for a run of this stage alone from the global route's database.
+TOP_DROUTE_PASSES ?= 1
 TOP_DROUTE_THREADS ?= 10
 .PHONY: top-route-global top-route top-final
 top-route-global: top-cts

@@ -48,9 +48,11 @@ add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
 # Vias
-# M6 to M7 and M8 to M9 at a set cut pitch, since the default arrays break the V6 and V8 spacing rules.
+# Every stack through V6, and M8 to M9, at a set cut pitch, since the default arrays break the V6 and V8 spacing
+# rules. The rails' stacks to M7 came out at 66 nm, a 34 nm gap, and sign-off's DRC found 29,376 such V6 markers
+# (runs/armyworm_me_route3.rst).
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
