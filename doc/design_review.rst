@@ -56,7 +56,11 @@ level and its ``+test`` name, with partition for the testbench
        pass, 17,797 of them in the spine (``runs/armyworm_me_route2.rst``),
        and with the clocks back on M2 to M7 and the top's hold repair
        taking delay cells (2,722 cells against 5,914) the global route still
-       left 1,643, so what raised it from 160 is not yet found. The finding stays open until a detailed route ends clean.
+       left 1,643, so what raised it from 160 is not yet found. The top
+       rebuilt around the signed-off partition left 2,036, 1,667 of it under
+       the inner corner, where the spine's cells fill 61 to 86% of its rows
+       after the clock tree (``runs/armyworm_me_route3.rst``). The finding
+       stays open until a detailed route ends clean.
    * - R2
      - Search points could fall outside the fetched window. With a 40-sample
        pan the zero vector lies at window x 72 (or -8), and its span reads

@@ -317,6 +317,26 @@ so their figures are estimates.
      - 0
      - passes
      - SIGNOFF PASS, 29 checks; clock skew 60.0 ps (120.8 before)
+   * - ``armyworm_me_route3``
+     - top
+     - routing of ``3298d89`` (one detailed pass) with the partition views of ``f3ae806``; whole sign-off run to its
+       verdict
+     - -429.4 ps (sign-off)
+     -
+     - -41.6 ps SS, -75.3 ps FF
+     - 1,636
+     - 40,726 DRC markers, 19,814 router rule violations
+     - SIGNOFF FAIL, 20 checks pass (levels among them); 1,205 LVS shorts, IR 4.77%
+   * - ``armyworm_me_route3``, rebuilt top
+     - top
+     - rebuilt from synthesis around ``f3ae806`` with the supply pins in pieces (``4cd6db6``), two detailed passes,
+       sign-off without DRC
+     - -1,014.0 ps (sign-off)
+     -
+     - -573.6 ps SS, -534.1 ps FF
+     - 2,036
+     - 9,223 router markers after two passes; sign-off DRC not run
+     - 267 LVS shorts, IR 2.95% (partitions 0.57%), skew through the hierarchy 692.3 ps
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` (the partition's run of
-``search_partition_route5``), not by hand.
+``search_partition_route5`` and the top's whole run of ``armyworm_me_route3``), not by hand.

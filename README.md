@@ -16,40 +16,41 @@ cells coloured by unit (runs/search_partition_place.rst).*
 
 ## Status
 
-The design is **not signed off**: the partition is, the top is not. On a
-new machine both levels were built again from this repository, from
-synthesis on.
+The design is **not signed off**: the partition is, the top is not.
 
 **The partition `search_partition` is signed off**: its whole `signoff run`
-on the layout of commit `f3ae806` ends in SIGNOFF PASS, 29 checks, with setup
-+0.4 ps and hold +0.2 ps over every corner and both modes, IR 0.26% and no
-router or DRC violation (runs/search_partition_route4.rst, third run). Its
-clock tree places the tree's outliers, its hold repair may take the kit's
-delay cells, its routing stage routes every net again in a fresh session
-after the repairs, and slew is repaired with a 20% margin. Two earlier runs
-of this session (commits `c7e48fd` and `e40c08c`) missed hold by 1.0 ps and
-slew on one net; the record gives both.
+on the layout of commit `f139b0f` ends in SIGNOFF PASS, 29 checks, with setup
++3.6 ps and hold +1.8 ps over every corner and both modes, IR 0.26%, clock
+skew 60.0 ps and no router or DRC violation (runs/search_partition_route5.rst).
+Its clock tree now leaves each gated tree's root beside its clock gate. The
+layout of `f3ae806` had passed too, but with 120.8 ps of clock skew inside
+the partition, more than the 100 ps that the whole hierarchy may have.
 
-The top was rebuilt with the scripts of commit `3298d89` (ports on tracks,
-clock nets held to M4 to M7). Its global route left 1,636 of overflow, most of
-it in the spine, and one detailed-route pass 24,137 router markers. Its first
-whole `signoff run` on that layout (runs/armyworm_me_route2.rst) passed size,
-design, bench, coverage, mutants, equivalence, grid, macros, placement, power,
-parasitics, corners, constraints and exceptions, and missed slew (1,636 pins),
-setup (-429.4 ps on the `clk` to `axil_clk` crossing), hold (-75.3 ps at FF),
-LVS (1,204 shorts left by the router), clock skew at the ports, and IR (4.77%
-against 2.0%); structure, crossings and gate-level simulation failed on
-entries and a check that are now listed or mended, and pass when run alone
-(structure and crossings on the same layout; gate-level simulation in all 22
-runs on the same netlists with the RTL change). The run was stopped in its
-DRC windows (161 of 628 done) to leave the machine to the partition's runs, so
-DRC, routing and the fault checks did not report. The next top run takes
-three changes, each with its cause in that record: hold repair with delay
-cells (2,722 cells against 5,914), the tree builder's non-default rules
-cleared for the global route, and clocks back on M2 to M7. Its global route
-(1 hour 58 minutes) left 1,643 of overflow, as many as with the clocks on M4
-to M7, so neither the clock layers nor the hold cells raised the overflow
-from the 160 of `536a061`; that cause is not yet found.
+The top's first whole `signoff run` to reach its verdict
+(runs/armyworm_me_route3.rst) ran on the routing of `3298d89` (one detailed
+pass) with the views of the partition of `f3ae806`: SIGNOFF FAIL, with 20
+checks passing, levels among them, since the top's GDS holds the signed-off
+partition. It misses slew (1,610 pins), setup (-429.4 ps on the `clk` to
+`axil_clk` crossing, a detoured repeater wire), hold (-75.3 ps at FF), LVS
+(1,205 shorts), port-register skew and clock slew, IR (4.77%), routing
+(19,814 rule violations) and DRC (40,726 markers, 29,376 of them at the
+grid's stacked vias from M2 to M7, whose cut pitch the grid script now sets).
+Its macros check failed because the partition's LEF was rewritten during the
+run, and its fault check because a planted patch had gone stale; both are
+mended. The IR figure is the solver feeding each partition along one column:
+the partition's abstract now gives its supply straps in pieces.
+
+The top was then rebuilt from synthesis around the same partition, with the
+supply pins in pieces (commit `4cd6db6`). Its global route left 2,036 of
+overflow and its detailed route 9,223 markers after two passes, most of both
+in the spine under the inner corner, where the spine's cells fill 61 to 86%
+of its rows. Detours there wreck its timing: sign-off without DRC reads setup
+-1,014 ps and hold -573.6 ps at SS, and flat timing gives 692.3 ps of clock
+skew, from a clock net into the dispatcher's root gate routed round the
+corner. It is a worse layout than the first, apart from LVS (267 shorts). The
+next build takes the grid's new via pitch, routes every clock net before the
+signals, and must thin the spine under the corner; what raised the overflow
+from the 160 of `536a061` is still not found.
 
 The partition's figures below come from its passing sign-off run; no top
 figure is a sign-off pass. The RTL was frozen at commit `0eb1729`;
@@ -59,16 +60,16 @@ in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off, +0.4 ps (`f3ae806`, after the threshold-swap ECO took the flow's -43.9 ps to +0.4 ps); top -429.4 ps in its first whole sign-off run on the `clk` to `axil_clk` crossing (`3298d89`, one detailed pass); -237.4 ps flat through the hierarchy on the earlier routed views (`509c322`, `make check-flat-timing`) | runs/search_partition_route4.rst, runs/armyworm_me_route2.rst, runs/armyworm_me_route.rst |
-| Hold at SS and FF | 0 ps | partition in sign-off met at every corner in both modes, +0.2 ps (`f3ae806`); top in sign-off -41.6 ps at SS, -75.3 ps at FF on 465 endpoints (`3298d89`) | same records |
-| Slew | 320 ps at SS (Liberty); clock 60 ps | partition in sign-off met, clock slew 23.0 ps (`f3ae806`); top in sign-off 1,636 pins over, worst 2,178 ps, clock slew 81.0 ps at TT on 13 pins (`3298d89`) | runs/search_partition_route4.rst, runs/armyworm_me_route2.rst |
+| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off, +3.6 ps (`f139b0f`); top -429.4 ps in its whole sign-off run on the `clk` to `axil_clk` crossing (routing of `3298d89`, one detailed pass, partition of `f3ae806`), -1,014.0 ps on the top rebuilt at `4cd6db6` (sign-off without DRC); flat through the hierarchy the same on each | runs/search_partition_route5.rst, runs/armyworm_me_route3.rst |
+| Hold at SS and FF | 0 ps | partition in sign-off met at every corner in both modes, +1.8 ps (`f139b0f`); top in sign-off -41.6 ps at SS and -75.3 ps at FF (whole run), -573.6 ps at SS and -534.1 ps at FF (rebuilt top) | same records |
+| Slew | 320 ps at SS (Liberty); clock 60 ps | partition in sign-off met, clock slew 24.3 ps (`f139b0f`); top in sign-off 1,610 pins over, worst 2,178 ps, clock slew 81.0 ps at TT on 13 pins (whole run), 1,651 pins over, worst 2,528 ps (rebuilt top) | runs/search_partition_route5.rst, runs/armyworm_me_route3.rst |
 | Uncertainty | 25 ps setup, 8 ps hold | in the SDCs of both modes | constraints/ |
 | Port budgets | fetch 380, source 300, results 335, AXI4-Lite 840 ps | in the SDC through `at_mean_arrival`, met at placement | runs/armyworm_me_srcport.rst |
-| Partition utilization | 53% | 51.8% routed (`f3ae806`, sign-off's figure) | runs/search_partition_route4.rst |
-| Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`); the global route leaves 1,636 of overflow with the clock nets held to M4 to M7 (`3298d89`), 160 with them on M2 to M7 (`536a061`) | runs/armyworm_me_route2.rst, runs/armyworm_me_route.rst |
+| Partition utilization | 53% | 51.8% routed (`f139b0f`, sign-off's figure) | runs/search_partition_route5.rst |
+| Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`); the global route of the rebuilt top leaves 2,036 of overflow (`4cd6db6`), earlier builds 1,636 and 1,643, and 160 at `536a061` | runs/armyworm_me_route3.rst, runs/armyworm_me_route.rst |
 | SLVT share | at most 28% a level | partition 17.9% after the ECO (`db3b959`), top 17.4% after its clock tree (`313ef6e`, `make check-slvt`) | scripts/check_slvt.tcl |
-| Clock skew through the hierarchy | 100 ps | 265.8 ps at SS on routed views (`make check-skew`, top after one detailed-route pass, `509c322`), over; the top's own registers span 720 to 986 ps (97.9 ps nominal after its clock tree, placement parasitics) | runs/armyworm_me_route.rst |
-| Static IR at the virus power | partition 0.4%, top 2.0% | partition 0.26% on VDD and VSS in sign-off (`f3ae806`); top 4.77% on VDD and 4.72% on VSS in sign-off, each partition at 78.42 mW (`3298d89`, over; the early run read 0.40% with spread currents) | runs/search_partition_route4.rst, runs/armyworm_me_route2.rst |
+| Clock skew through the hierarchy | 100 ps | over: 184.0 ps at SS on the whole run's views and 692.3 ps on the rebuilt top (`make check-skew`), where a detoured clock net puts the top's registers at 775.7 to 1,445.8 ps; each partition of `f3ae806` spans 127.0 ps, the partition of `f139b0f` 60.0 ps in its own sign-off | runs/armyworm_me_route3.rst, runs/search_partition_route5.rst |
+| Static IR at the virus power | partition 0.4%, top 2.0% | partition 0.26% on VDD and VSS in sign-off (`f139b0f`); top 4.77% on VDD and 4.72% on VSS in the whole run, with each partition fed along one column of its abstract; on the rebuilt top, with the supply pins in pieces, the partitions read 0.57% at worst, and the top misses on its own cells in the spine, 2.45% on VDD (y 317 um) and 2.95% on VSS (at the spine's foot), where one narrow strap pair feeds dense rows | runs/search_partition_route5.rst, runs/armyworm_me_route3.rst |
 | Search of one block, two references | 4,800 cycles | 4,335 cycles (`FIGURE search_cycles`) | partition bench, `test=virus` |
 | Block rate | one per 600 cycles | 389 cycles a block (`FIGURE cycles_per_block`) | top bench, `test=virus` |
 | Partition size | about 25,000 cells | 24,427 synthesized at CANDIDATES 6 since the RTL change of `doc/plan.rst` (24,457 before; 29,070 at 8) | runs/search_partition_place.rst, runs/search_partition_route4.rst |
@@ -77,23 +78,21 @@ What is closed: the specification (`doc/`), the reference model, the full
 RTL, both self-checking benches (with line and branch coverage and mutants
 passing at both levels), constraints by mode, synthesis, floorplan, power
 grid, scan stitching, placement and clock tree of both levels, the whole
-partition to its signed-off layout and views (SIGNOFF PASS at `f3ae806`), and
-the project's own checks: floorplan and scan targets, scan shift, four-state
-reset, SLVT share and channel widths.
+partition to its signed-off layout and views (SIGNOFF PASS at `f139b0f`), a
+whole sign-off run of the top to its verdict, and the project's own checks:
+floorplan and scan targets, scan shift, four-state reset, SLVT share and
+channel widths.
 
-What is open: the top, to be built again around the signed-off partition;
-its routing (1,636 of global-route overflow with the clock nets on M4 to M7
-and 1,643 with them on M2 to M7, against 160 in an earlier route, and 24,137
-router markers after one pass; review finding R1 stays open until a detailed
-route ends clean), and with it the top's slew, setup, hold, LVS shorts,
-port-register skew and clock slew; the top's IR drop at the partitions
-(4.77%), which needs more of the grid than the early run showed; the DRC,
-routing and fault checks of the top's first whole run, which did not report;
-flat timing and skew through the hierarchy, not run on this session's layouts
-(on the earlier ones setup -237.4 ps and hold -77.0 ps at SS, hold -129.2 ps
-at FF, skew 265.8 ps); three surviving mutants of the top bench, which change
-no port for any input that the interface allows, and two of the partition
-bench, which move only the end of a search (`doc/plan.rst`); and
+What is open: the top's routing (2,036 of global-route overflow and 9,223
+router markers after two passes on the rebuilt top, most under the inner
+corner; review finding R1 stays open until a detailed route ends clean), and
+with it the top's slew, setup, hold, LVS shorts, DRC, routing rules,
+port-register skew and clock slew; the top's IR drop, not yet read by
+sign-off on a layout with the partition's supply pins in pieces; flat timing
+and skew through the hierarchy (692.3 ps on the rebuilt top); a top built
+around the partition of `f139b0f`; three surviving mutants of the top bench,
+which change no port for any input that the interface allows, and two of the
+partition bench, which move only the end of a search (`doc/plan.rst`); and
 `make handoff`, which needs both sign-off runs on the same layouts. The open
 items stand in `signoff/pending`.
 
