@@ -47,10 +47,12 @@ in the spine under the inner corner, where the spine's cells fill 61 to 86%
 of its rows. Detours there wreck its timing: sign-off without DRC reads setup
 -1,014 ps and hold -573.6 ps at SS, and flat timing gives 692.3 ps of clock
 skew, from a clock net into the dispatcher's root gate routed round the
-corner. It is a worse layout than the first, apart from LVS (267 shorts). The
-next build takes the grid's new via pitch, routes every clock net before the
-signals, and must thin the spine under the corner; what raised the overflow
-from the 160 of `536a061` is still not found.
+corner. It is a worse layout than the first, apart from LVS (267 shorts) and
+IR (2.95%, on the spine's own cells). The next build takes the grid's new via
+pitch. It should also route every clock net before the signals, thin the
+spine under the corner and put more strap in the spine, none of which is
+written yet, and what raised the overflow from the 160 of `536a061` is still
+not found.
 
 The partition's figures below come from its passing sign-off run; no top
 figure is a sign-off pass. The RTL was frozen at commit `0eb1729`;
