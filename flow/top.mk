@@ -113,15 +113,17 @@ top-cts: top-place
 # Routing from the clock tree: the global route with the trunk first, then the detailed route on its guides, each a
 # stage of its own, so that the detailed route can be run again without the hour of global route. The detailed
 # router's last iteration and threads are settings of its stage alone. TOP_DROUTE_PASSES is the router's
-# -droute_end_iter, its last iteration counted from 0, so 1 gives two passes: the first routes every net and the
-# second repairs (1 hour 8 minutes on 10 threads, 25,487 then 9,223 markers, runs/armyworm_me_route3.rst). Later
-# passes are for a run of this stage alone from the global route's database.
-TOP_DROUTE_PASSES ?= 1
+# -droute_end_iter, its last iteration counted from 0, so 7 gives at most eight passes: the first routes every net
+# and the rest repair; the router stops early once no marker is left. Two passes on the global route of 2,036
+# overflow took 1 hour 8 minutes on 10 threads and left 9,223 markers (runs/armyworm_me_route3.rst); the global
+# route of runs/armyworm_me_route4.rst has none.
+TOP_DROUTE_PASSES ?= 7
 TOP_DROUTE_THREADS ?= 10
 .PHONY: top-route-global top-route top-final
 top-route-global: top-cts
 	@$(TOP_REDO) check $(TOP_BUILD)/route_global.stamp --output $(TOP_BUILD)/route_global.odb $(TOP_SETTINGS) \
 	  $(TOP_BUILD)/cts.stamp flow/armyworm_me/route_global.tcl flow/armyworm_me/fastroute.tcl $(TOP_SDC) || { \
+	  rm -f $(TOP_BUILD)/route_congestion.rpt && \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/route_global.log flow/armyworm_me/route_global.tcl && \
 	  $(TOP_REDO) write $(TOP_BUILD)/route_global.stamp $(TOP_SETTINGS) $(TOP_BUILD)/cts.stamp \
 	    flow/armyworm_me/route_global.tcl flow/armyworm_me/fastroute.tcl $(TOP_SDC); }

@@ -25,9 +25,12 @@ set half_height [expr {$die_height / 2}]
 puts [format "Die %.3f x %.3f um, partition %.3f x %.3f um, inner corner at (%.3f, %.3f)" \
     $die_width $die_height $partition_width $partition_height $half_width $half_height]
 
-# Rows start one site height inside the south and north edges, so that their outer rails are not cut at the die edge.
+# Rows start one site height inside the north edge, so that their outer rail is not cut at the die edge, and three
+# inside the south edge, so that the first rail lies 0.31 um clear of the south edge's 0.5 um M5 pins. With the rows
+# one site in, the grid left the first VSS rail without its via stacks over the 96 um of pins round the spine's foot
+# (they would have met the pins on M5), and sign-off read 2.95% of VSS drop there.
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0.27 $die_width [expr {$die_height - 0.27}]] -site asap7sc7p5t
+    -core_area [list 0 0.81 $die_width [expr {$die_height - 0.27}]] -site asap7sc7p5t
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
 # Partitions in index order

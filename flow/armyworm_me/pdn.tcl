@@ -39,8 +39,10 @@ add_pdn_stripe -grid top -layer M7 -width $strap -spacing [expr {$pair_pitch / 2
     -offset [expr {$half_width + 1.5}] -number_of_straps [expr {$pairs + 1}]
 
 # M7 in the spine
-# One narrow pair feeds the spine's rows and leaves most of its M3, M5 and M7 tracks to the buses.
-add_pdn_stripe -grid top -layer M7 -width 0.16 -spacing 1.28 -pitch 12.0 -offset [expr {$half_width - 6.8}] \
+# One pair feeds the spine's rows and leaves most of its M3, M5 and M7 tracks to the buses. At 0.16 um the pair read
+# 2.45% of VDD drop beside the densest stretch of the spine (runs/armyworm_me_route3.rst); at 0.288 um it takes about
+# four more of the spine's 187 M7 tracks and has twice the cuts to each rail.
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 1.28 -pitch 12.0 -offset [expr {$half_width - 6.8}] \
     -number_of_straps 1
 
 # M8 and M9 from the bumps

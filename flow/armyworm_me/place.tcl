@@ -134,7 +134,56 @@ foreach inst [$block getInsts] {
 puts "[llength $stage_registers] spine stage registers held at their partition pins"
 
 global_placement -density 0.6 -pad_left 1 -pad_right 1
-foreach inst [concat $pin_stage $stage_registers] {
+
+# The spine beside the partitions just south of the inner corner
+# Every bus from the corner to the five partition rows below it passes this stretch. Placed freely, it also took
+# the register file's, the predictor's and the dispatcher's own logic, 57 to 77% of its rows after placement, and the
+# global route overflowed there (1,667 of 2,036, runs/armyworm_me_route3.rst). Only the stage logic of the row beside
+# it stays: the rest is placed again with the stretch blocked, and the block is lifted before repair, so that
+# repeaters and hold buffers may still stand there.
+set corner_y [expr {[[$block getDieArea] yMax] / 2}]
+set stretch_bottom 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "search_partition" && [[$inst getBBox] yMax] < $corner_y} {
+        set stretch_bottom [expr {max($stretch_bottom, [[$inst getBBox] yMin])}]
+    }
+}
+set stretch [list $west_port_edge $stretch_bottom [expr {[[$block getDieArea] xMax] / 2}] $corner_y]
+proc in_stretch {inst} {
+    upvar stretch stretch
+    lassign [$inst getLocation] x y
+    lassign $stretch x1 y1 x2 y2
+    return [expr {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2}]
+}
+set kept {}
+set moved 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] || ![in_stretch $inst]} {
+        continue
+    }
+    if {[regexp {^u_(dispatcher|collector)/g_(row|north)\\?\[\d\\?\]\.u_(fill|source|result)_stage/} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend kept $inst
+    } else {
+        incr moved
+    }
+}
+set stretch_blockage [odb::dbBlockage_create $block {*}$stretch]
+# The incremental mode skips a placement whose cells are all placed (GPL-0156), so the Nesterov placement runs
+# again from where the first one left the cells.
+global_placement -skip_initial_place -density 0.6 -pad_left 1 -pad_right 1
+odb::dbBlockage_destroy $stretch_blockage
+set left 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock] && [in_stretch $inst]} {
+        incr left
+    }
+}
+lassign [lmap v $stretch {expr {$v / double($dbu)}}] x1 y1 x2 y2
+puts [format "spine stretch x %.3f to %.3f um, y %.3f to %.3f um: %d stage cells kept, %d other cells placed again, %d left in it" \
+    $x1 $x2 $y1 $y2 [llength $kept] $moved $left]
+
+foreach inst [concat $pin_stage $stage_registers $kept] {
     $inst setPlacementStatus PLACED
 }
 
