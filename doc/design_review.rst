@@ -59,8 +59,17 @@ level and its ``+test`` name, with partition for the testbench
        left 1,643, so what raised it from 160 is not yet found. The top
        rebuilt around the signed-off partition left 2,036, 1,667 of it under
        the inner corner, where the spine's cells fill 61 to 86% of its rows
-       after the clock tree (``runs/armyworm_me_route3.rst``). The finding
-       stays open until a detailed route ends clean.
+       after the clock tree (``runs/armyworm_me_route3.rst``). The build
+       around the partition of ``f139b0f`` places that stretch again with
+       it blocked, so that it holds mostly the stage logic of the row beside
+       it (cells fill 34% of its rows after placement and 38% after the
+       clock tree, against 51% on the build of ``c7e48fd``), and routes
+       every clock net first: the global route has no overflow, and the
+       detailed route leaves 22 markers after eight passes, 19 of them on
+       M3 beside the spine's strap pair (``runs/armyworm_me_route4.rst``).
+       What raised the overflow from 160 in the earlier builds was not
+       found; the cleared stretch removed it. The finding stays open until
+       a detailed route ends clean.
    * - R2
      - Search points could fall outside the fetched window. With a 40-sample
        pan the zero vector lies at window x 72 (or -8), and its span reads

@@ -337,6 +337,16 @@ so their figures are estimates.
      - 2,036
      - 9,223 router markers after two passes; sign-off DRC not run
      - 267 LVS shorts, IR 2.95% (partitions 0.57%), skew through the hierarchy 692.3 ps
+   * - ``armyworm_me_route4``
+     - top
+     - rebuilt around ``f139b0f`` with the spine under the inner corner placed again with it blocked and every
+       clock net routed first (``7d17a68``), eight detailed passes; whole sign-off run
+     - -175.6 ps (sign-off)
+     - -1,001 ps (34 endpoints)
+     - -41.6 ps SS, -65.0 ps FF
+     - 0
+     - 22 router markers after eight passes; DRC clean on 628 sampled windows
+     - 1 LVS short, IR met (1.43% VDD, 1.35% VSS), skew through the hierarchy 137.7 ps
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` (the partition's run of
-``search_partition_route5`` and the top's whole run of ``armyworm_me_route3``), not by hand.
+``search_partition_route5`` and the top's whole run of ``armyworm_me_route4``), not by hand.

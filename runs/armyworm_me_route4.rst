@@ -70,3 +70,122 @@ place, which read as if nothing had changed; the make rule now deletes it before
    :width: 300
 
 *The global route's worst layer in each gcell: no patch under the inner corner.*
+
+Detailed route
+--------------
+
+``make top-route``, at most eight passes (``TOP_DROUTE_PASSES = 7``), 10 threads, 1 hour 40 minutes::
+
+    [INFO DRT-0199]   Number of violations = 18854.
+    [INFO DRT-0199]   Number of violations = 5619.
+    [INFO DRT-0199]   Number of violations = 4543.
+    [INFO DRT-0199]   Number of violations = 482.
+    [INFO DRT-0199]   Number of violations = 111.
+    [INFO DRT-0199]   Number of violations = 29.
+    [INFO DRT-0199]   Number of violations = 23.
+    [INFO DRT-0199]   Number of violations = 22.
+
+After the second pass, 1,611 of the 5,619 markers lay in slot 3 just north of the inner corner (x 170 to 200 um,
+y 370 to 420 um), where the cells moved out of the spine now stand close together, and most of the rest along the
+spine. The 22 that are left are on M3 (shorts, spacing and end-of-line keep-outs), 19 of them beside the spine's
+M7 strap pair at x 206.3 to 208.0 um, the other 3 in slot 3.
+
+.. image:: armyworm_me_route4_violations.png
+   :width: 300
+
+*The 22 router markers after eight passes.*
+
+``make top-final`` then filled, streamed and extracted the layout (6 minutes).
+
+Sign-off
+--------
+
+``signoff run signoff/armyworm_me.toml -j 13 --record``, started at 05:40 on the layout of this record (commit
+``7d17a68``, the partition of ``f139b0f``)::
+
+    PASS  lock, size, design, structure, bench (16 of 16), equiv, coverage, crossings, placement,
+          gatesim (24 of 24), rtl, grid, mutants, macros, power, parasitics, corners, exceptions,
+          constrained, sdc
+    OPEN  electrical   slew/func/SS: 1347 pins over; worst u_dispatcher/g_row[0].u_fill_stage/
+                       stage_data[254]$_DFF_P_/D 0.9928 ns; capacitance: 37 pins over, worst
+                       u_dispatcher/g_row[1].u_fill_stage/_541_/Y 72.76 fF (at most 46.08)
+    OPEN  slack        setup/func/SS: -0.17556 ns, u_dispatcher/source_partition[2] to
+                       u_dispatcher/head_data[26]; 34 of 16057 endpoints
+                       hold/func/SS: -0.041603 ns, src_sof to u_dispatcher/pin_sof; 7 endpoints
+                       hold/func/FF: -0.064996 ns, u_dispatcher/frame_count[15] to
+                       u_axil_regs/s_axil_rdata[15]; 273 endpoints
+    OPEN  lvs          shorts: 1 shorts: VDD to net4407 to net4414 to net4420
+    OPEN  clocks       port_skew/func/SS/clk: 0.054031 ns (at most 0.042085), 184 of 491 port registers;
+                       slew/func/TT: 62.073 ps (at most 60) on 12 of 6391 pins
+    FAIL  ir           nothing fails under the pending row armyworm_me:ir: remove the row
+    OPEN  routing      4 of 8 items passed: Short/M3 7, Metal_Spacing/M3 13, Lef58EolKeepOut/M3 2, shorts 6
+    FAIL  drc          nothing fails under the pending row armyworm_me:drc: remove the row
+                       (the deck ran on 628 of the die's 3139 windows; 521738 markers lie in 20 rules
+                       that stock blocks break too, and are not judged)
+    PASS  levels, goals, faults (2 of 2); record: 15 figures written to runs/signoff.csv
+    SIGNOFF FAIL armyworm_me (not signed off): 23 passed; failed: ir, drc;
+          open: routing, lvs, slack, clocks, electrical
+
+It took 1 hour 53 minutes on 13 jobs. DRC found no judged marker on the 628 windows it drew, so the grid's new
+via pitch removed the 29,376 V6 markers of the earlier run; other windows (``--seed``) were not run.
+
+The static drop now meets the top's 2.0%: the solver's voltage files give 1.43% on VDD (10.0 mV at a filler in the
+spine at y 144 um) and 1.35% on VSS (9.4 mV at a clock buffer in the spine at y 268 um), against 2.45% and 2.95%.
+The ``ir`` check fails only because its pending row is now stale, and the row is gone; so does ``drc``. At the spine's foot, where
+2.95% had been read, the first VSS rail now has its via stacks.
+
+.. image:: armyworm_me_route4_ir_vdd.png
+   :width: 300
+
+.. image:: armyworm_me_route4_ir_vss.png
+   :width: 300
+
+*Static drop on VDD and VSS at the virus power from sign-off's voltage files, against 2.0% of 0.7 V (green is
+about half of it): the spine and slot 3 carry the most, no spot is near the limit.*
+
+The setup miss is a path inside the dispatcher whose ``OA211x2`` drives 60.6 fF; the slew and capacitance misses
+are the fill chain's stage-to-stage wires between rows (a row's stage drives the next row's stage about 115 um
+down the spine), which the placement-parasitics repair sized for less wire than extraction finds. The hold misses
+are clock balance: at FF the ``axil_clk`` registers of ``u_axil_regs`` are clocked about 150 ps after the ``clk``
+registers that feed them, although the two trees were balanced at SS (mean arrivals 722.0 and 739.3 ps at the
+clock tree); and the source pin registers at the south edge are clocked 180 ps after the partition register that
+the source port's budget is referred to. The router's 22 markers are the LVS short and the routing check's items.
+No ECO stage exists at the top yet; these are its work.
+
+Flat timing and skew through the hierarchy
+------------------------------------------
+
+``make -k check-flat-timing check-skew`` on the final netlists and parasitics of both levels (top of this record,
+partition of ``f139b0f``)::
+
+    SS func   setup -175.6 ps (35 endpoints), hold -61.3 ps (190)
+    SS shift  hold -61.3 ps
+    FF func   setup +148.9 ps, hold -66.0 ps (562)
+    FF shift  hold -66.0 ps
+    skew      137.7 ps (at most 100), against 692.3 ps on the top of runs/armyworm_me_route3.rst
+
+    clk arrivals (ps)                       pins  earliest    latest    spread
+    top                                     5792     744.3     868.7     124.4
+    g_partition[0].u_partition              3949     765.0     829.3      64.3
+    g_partition[3].u_partition              3949     731.1     795.4      64.3
+    (the other six partitions lie between these two)
+
+The partitions' clock pins are within 34 ps of each other and each partition spreads 64.3 ps, so the top's own
+registers set the skew: 124.4 ps from end to end, against 65 ps in the clock-tree stage's estimate. The latest are
+the stage registers of the southernmost row (``u_dispatcher/g_row[0]``, 868.7 ps), at the far end of the longest
+register tree from the trunk. The tree stage balances on estimated wires (M5's resistance); a balance on the
+extracted clock wires, by taking padding stages out of the late branches after routing, is the next step.
+
+Next
+----
+
+The layout routes: no global-route overflow, 22 router markers after eight passes, one LVS short, IR met. What is
+left is timing and clocks, and it is the work of an ECO stage on the routed database, which the top does not yet
+have: repair of the fill chain's wires and the dispatcher's setup path on extracted parasitics, hold at FF, the
+clock balance above, and the 22 markers. The dense logic in slot 3 north of the corner, where most of the second
+pass's markers lay, may want a lower placement density there in the next build.
+
+Own checks on the same build: ``make check-channels`` passes (17 channels, each at most 12.0 um), and
+``make check-slvt`` gives the top's final database 19.2% SLVT of 34,319 cells (at most 28%). The IR pictures above
+were drawn with ``scripts/top_picture.py``, which now takes the supply as an argument (0.7 V for sign-off's
+voltage files; it had assumed the early run's 0.63 V).

@@ -1,6 +1,6 @@
-# Top-level pictures: openroad -python -exit scripts/top_picture.py KIND DATABASE PNG [DATA]
+# Top-level pictures: openroad -python -exit scripts/top_picture.py KIND DATABASE PNG [DATA [SUPPLY]]
 # KIND is placement (cells by unit), congestion (the global route's worst layer in each gcell), ir (the drop at
-# each instance in the early IR run's voltage file, DATA, against the top's 2.0%) or violations (the detailed
+# each instance in a voltage file, DATA, against the top's 2.0% of SUPPLY volts, 0.63 by default) or violations (the detailed
 # router's markers in its report, DATA, one square each, coloured by layer).
 
 import csv
@@ -88,12 +88,14 @@ elif kind == "congestion":
             if worst is not None:
                 picture[pixels(grid_x[column], grid_y[row], grid_x[column + 1], grid_y[row + 1])] = heat(worst)
 elif kind == "ir":
-    # Drop against the top's 2.0% of 0.63 V, from the solver's voltage at each instance
-    budget = 0.02 * 0.63
+    # Drop against the top's 2.0% of the supply, from the solver's voltage at each instance. The supply is the
+    # argument after the voltage file: 0.63 V by default, the early run's; sign-off's runs are at 0.7 V.
+    supply = float(sys.argv[start + 4]) if len(sys.argv) > start + 4 else 0.63
+    budget = 0.02 * supply
     boxes = {inst.getName().replace("\\", ""): inst.getBBox() for inst in partitions}
     with open(data) as stream:
         rows = list(csv.DictReader(stream))
-    level = 0.63 if "VDD" in data.rsplit("/", 1)[-1] else 0.0
+    level = supply if "VDD" in data.rsplit("/", 1)[-1] else 0.0
     for row in sorted(rows, key=lambda row: row["Instance"] not in boxes):
         drop = abs(float(row["Voltage"]) - level)
         name = row["Instance"].replace("\\", "")

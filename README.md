@@ -26,52 +26,48 @@ Its clock tree now leaves each gated tree's root beside its clock gate. The
 layout of `f3ae806` had passed too, but with 120.8 ps of clock skew inside
 the partition, more than the 100 ps that the whole hierarchy may have.
 
-The top's first whole `signoff run` to reach its verdict
-(runs/armyworm_me_route3.rst) ran on the routing of `3298d89` (one detailed
-pass) with the views of the partition of `f3ae806`: SIGNOFF FAIL, with 20
-checks passing, levels among them, since the top's GDS holds the signed-off
-partition. It misses slew (1,610 pins), setup (-429.4 ps on the `clk` to
-`axil_clk` crossing, a detoured repeater wire), hold (-75.3 ps at FF), LVS
-(1,205 shorts), port-register skew and clock slew, IR (4.77%), routing
-(19,814 rule violations) and DRC (40,726 markers, 29,376 of them at the
-grid's stacked vias from M2 to M7, whose cut pitch the grid script now sets).
-Its macros check failed because the partition's LEF was rewritten during the
-run, and its fault check because a planted patch had gone stale; both are
-mended. The IR figure is the solver feeding each partition along one column:
-the partition's abstract now gives its supply straps in pieces.
+The top was rebuilt from synthesis around the signed-off partition of
+`f139b0f` (commit `7d17a68`, runs/armyworm_me_route4.rst). Its placement now
+keeps the spine just south of the inner corner mostly for the stage logic of
+the row beside it, and every clock net is routed before the signals. The global route
+has no overflow (2,036 on the build before), the detailed route leaves 22
+router markers after eight passes (9,223 after two before), and the static
+drop meets 2.0% (1.43% on VDD, 1.35% on VSS). Its whole `signoff run`
+ends in SIGNOFF FAIL with 23 checks passing; DRC found no judged marker in the
+628 windows that the deck ran on, and the ir and drc checks failed only on
+their stale pending rows, now removed.
+The misses are timing and clocks: setup -175.6 ps at SS (34 endpoints),
+hold -41.6 ps at SS and -65.0 ps at FF (273 endpoints), slew over the limit
+on 1,347 pins (the fill chain's wires between rows), port-register skew
+54.0 ps against 42.1 ps, clock slew 62.1 ps at TT on 12 pins, one LVS short
+and the router's 22 markers. Flat timing across the hierarchy gives the same
+setup and 137.7 ps of clock skew through the hierarchy against 100 ps, set by
+the top's own registers (124.4 ps from end to end). The top has no ECO stage
+yet; that is the next step.
 
-The top was then rebuilt from synthesis around the same partition, with the
-supply pins in pieces (commit `4cd6db6`). Its global route left 2,036 of
-overflow and its detailed route 9,223 markers after two passes, most of both
-in the spine under the inner corner, where the spine's cells fill 61 to 86%
-of its rows. Detours there wreck its timing: sign-off without DRC reads setup
--1,014 ps and hold -573.6 ps at SS, and flat timing gives 692.3 ps of clock
-skew, from a clock net into the dispatcher's root gate routed round the
-corner. It is a worse layout than the first, apart from LVS (267 shorts) and
-IR (2.95%, on the spine's own cells). The next build takes the grid's new via
-pitch. It should also route every clock net before the signals, thin the
-spine under the corner and put more strap in the spine, none of which is
-written yet, and what raised the overflow from the 160 of `536a061` is still
-not found.
+The top's earlier whole run (runs/armyworm_me_route3.rst, routing of
+`3298d89` with the views of the partition of `f3ae806`) ended in SIGNOFF FAIL
+with 20 checks passing, and the build after it had 2,036 of global-route
+overflow under the inner corner; both are superseded by the build above.
 
-The partition's figures below come from its passing sign-off run; no top
-figure is a sign-off pass. The RTL was frozen at commit `0eb1729`;
+The partition's figures below come from its passing sign-off run, the top's
+from its whole run on `7d17a68`. The RTL was frozen at commit `0eb1729`;
 one change since, for a failing test, is described in `doc/plan.rst` (RTL
 freeze). Figures come from the commits named in the table and in the records
 in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off, +3.6 ps (`f139b0f`); top -429.4 ps in its whole sign-off run on the `clk` to `axil_clk` crossing (routing of `3298d89`, one detailed pass, partition of `f3ae806`), -1,014.0 ps on the top rebuilt at `4cd6db6` (sign-off without DRC); flat through the hierarchy the same on each | runs/search_partition_route5.rst, runs/armyworm_me_route3.rst |
-| Hold at SS and FF | 0 ps | partition in sign-off met at every corner in both modes, +1.8 ps (`f139b0f`); top in sign-off -41.6 ps at SS and -75.3 ps at FF (whole run), -573.6 ps at SS and -534.1 ps at FF (rebuilt top) | same records |
-| Slew | 320 ps at SS (Liberty); clock 60 ps | partition in sign-off met, clock slew 24.3 ps (`f139b0f`); top in sign-off 1,610 pins over, worst 2,178 ps, clock slew 81.0 ps at TT on 13 pins (whole run), 1,651 pins over, worst 2,528 ps (rebuilt top) | runs/search_partition_route5.rst, runs/armyworm_me_route3.rst |
+| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off, +3.6 ps (`f139b0f`); top -175.6 ps in sign-off (34 endpoints, a dispatcher gate driving 60.6 fF) on the build of `7d17a68`, and the same in flat timing | runs/search_partition_route5.rst, runs/armyworm_me_route4.rst |
+| Hold at SS and FF | 0 ps | partition in sign-off met at every corner in both modes, +1.8 ps (`f139b0f`); top in sign-off -41.6 ps at SS and -65.0 ps at FF (273 endpoints, `clk` to `axil_clk`), flat -61.3 ps at SS and -66.0 ps at FF (`7d17a68`) | same records |
+| Slew | 320 ps at SS (Liberty); clock 60 ps | partition in sign-off met, clock slew 24.3 ps (`f139b0f`); top in sign-off 1,347 pins over at SS, worst 992.8 ps on the fill chain between rows, 37 pins over capacitance, clock slew 62.1 ps at TT on 12 pins (`7d17a68`) | runs/search_partition_route5.rst, runs/armyworm_me_route4.rst |
 | Uncertainty | 25 ps setup, 8 ps hold | in the SDCs of both modes | constraints/ |
 | Port budgets | fetch 380, source 300, results 335, AXI4-Lite 840 ps | in the SDC through `at_mean_arrival`, met at placement | runs/armyworm_me_srcport.rst |
 | Partition utilization | 53% | 51.8% routed (`f139b0f`, sign-off's figure) | runs/search_partition_route5.rst |
-| Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`); the global route of the rebuilt top leaves 2,036 of overflow (`4cd6db6`), earlier builds 1,636 and 1,643, and 160 at `536a061` | runs/armyworm_me_route3.rst, runs/armyworm_me_route.rst |
-| SLVT share | at most 28% a level | partition 17.9% after the ECO (`db3b959`), top 17.4% after its clock tree (`313ef6e`, `make check-slvt`) | scripts/check_slvt.tcl |
-| Clock skew through the hierarchy | 100 ps | over: 184.0 ps at SS on the whole run's views and 692.3 ps on the rebuilt top (`make check-skew`), where a detoured clock net puts the top's registers at 775.7 to 1,445.8 ps; each partition of `f3ae806` spans 127.0 ps, the partition of `f139b0f` 60.0 ps in its own sign-off | runs/armyworm_me_route3.rst, runs/search_partition_route5.rst |
-| Static IR at the virus power | partition 0.4%, top 2.0% | partition 0.26% on VDD and VSS in sign-off (`f139b0f`); top 4.77% on VDD and 4.72% on VSS in the whole run, with each partition fed along one column of its abstract; on the rebuilt top, with the supply pins in pieces, the partitions read 0.57% at worst, and the top misses on its own cells in the spine, 2.45% on VDD (y 317 um) and 2.95% on VSS (at the spine's foot), where one narrow strap pair feeds dense rows | runs/search_partition_route5.rst, runs/armyworm_me_route3.rst |
+| Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`); the global route of `7d17a68` has no overflow (2,036 on the build before) | runs/armyworm_me_route4.rst, runs/armyworm_me_route3.rst |
+| SLVT share | at most 28% a level | partition 17.9% after the ECO (`db3b959`), top 19.2% of 34,319 cells in its final database (`7d17a68`, `make check-slvt`) | scripts/check_slvt.tcl |
+| Clock skew through the hierarchy | 100 ps | over: 137.7 ps at SS on the build of `7d17a68` (`make check-skew`): the top's own registers span 744.3 to 868.7 ps, each partition of `f139b0f` 64.3 ps, the partitions' clock pins 34 ps; 692.3 ps on the build before | runs/armyworm_me_route4.rst |
+| Static IR at the virus power | partition 0.4%, top 2.0% | partition 0.26% on VDD and VSS in sign-off (`f139b0f`); top met in sign-off on the build of `7d17a68`, 1.43% on VDD and 1.35% on VSS from its voltage files, with the first VSS rail clear of the south pins and a wider spine strap (2.45% and 2.95% before) | runs/search_partition_route5.rst, runs/armyworm_me_route4.rst |
 | Search of one block, two references | 4,800 cycles | 4,335 cycles (`FIGURE search_cycles`) | partition bench, `test=virus` |
 | Block rate | one per 600 cycles | 389 cycles a block (`FIGURE cycles_per_block`) | top bench, `test=virus` |
 | Partition size | about 25,000 cells | 24,427 synthesized at CANDIDATES 6 since the RTL change of `doc/plan.rst` (24,457 before; 29,070 at 8) | runs/search_partition_place.rst, runs/search_partition_route4.rst |
@@ -79,24 +75,22 @@ in `runs/`.
 What is closed: the specification (`doc/`), the reference model, the full
 RTL, both self-checking benches (with line and branch coverage and mutants
 passing at both levels), constraints by mode, synthesis, floorplan, power
-grid, scan stitching, placement and clock tree of both levels, the whole
-partition to its signed-off layout and views (SIGNOFF PASS at `f139b0f`), a
+grid, scan stitching, placement and clock tree of both levels, the top's
+global route without overflow and its static IR drop, the whole partition to its signed-off layout and views (SIGNOFF PASS at `f139b0f`), a
 whole sign-off run of the top to its verdict, and the project's own checks:
 floorplan and scan targets, scan shift, four-state reset, SLVT share and
 channel widths.
 
-What is open: the top's routing (2,036 of global-route overflow and 9,223
-router markers after two passes on the rebuilt top, most under the inner
-corner; review finding R1 stays open until a detailed route ends clean), and
-with it the top's slew, setup, hold, LVS shorts, DRC, routing rules,
-port-register skew and clock slew; the top's IR drop, not yet read by
-sign-off on a layout with the partition's supply pins in pieces; flat timing
-and skew through the hierarchy (692.3 ps on the rebuilt top); a top built
-around the partition of `f139b0f`; three surviving mutants of the top bench,
-which change no port for any input that the interface allows, and two of the
-partition bench, which move only the end of a search (`doc/plan.rst`); and
-`make handoff`, which needs both sign-off runs on the same layouts. The open
-items stand in `signoff/pending`.
+What is open: the top's timing and clocks on the build of `7d17a68` (setup,
+hold, slew and capacitance, port-register skew, clock slew), for which the
+top needs an ECO stage on its routed database that is not yet written; its
+22 router markers and one LVS short (review finding R1 stays open until a
+detailed route ends clean); flat timing and skew through the
+hierarchy (137.7 ps); three surviving mutants of the top bench, which change
+no port for any input that the interface allows, and two of the partition
+bench, which move only the end of a search (`doc/plan.rst`); and
+`make handoff`, which needs both sign-off runs on the same layouts and the
+top's views. The open items stand in `signoff/pending`.
 
 ## Building and testing
 
