@@ -189,3 +189,13 @@ handoff: top-abstract partition-abstract
 	cp build/signoff/armyworm_me/power/instances.tsv $(HANDOFF)/armyworm_me.power.tsv
 	cp build/signoff/armyworm_me/ir/VDD.voltage.csv build/signoff/armyworm_me/ir/VSS.voltage.csv $(HANDOFF)/
 	@ls -l $(HANDOFF)
+
+# ECO round on the routed database with extracted wires (flow/armyworm_me/eco.tcl). Written, not yet run, and not
+# yet taken by the final stage, which still reads route.odb.
+.PHONY: top-eco
+TOP_ECO_INPUTS := $(TOP_BUILD)/route.stamp flow/armyworm_me/eco.tcl flow/armyworm_me/load.tcl flow/common/finish.tcl $(TOP_SDC)
+top-eco: top-route
+	@$(TOP_REDO) check $(TOP_BUILD)/eco.stamp --output $(TOP_BUILD)/eco.odb $(TOP_DROUTE_SETTINGS) $(TOP_ECO_INPUTS) || { \
+	  TOP_DROUTE_PASSES=$(TOP_DROUTE_PASSES) $(subst -threads $(TOP_THREADS),-threads $(TOP_DROUTE_THREADS),$(TOP_OPENROAD)) \
+	    -log $(TOP_BUILD)/eco.log flow/armyworm_me/eco.tcl && \
+	  $(TOP_REDO) write $(TOP_BUILD)/eco.stamp $(TOP_DROUTE_SETTINGS) $(TOP_ECO_INPUTS); }

@@ -42,8 +42,16 @@ on 1,347 pins (the fill chain's wires between rows), port-register skew
 54.0 ps against 42.1 ps, clock slew 62.1 ps at TT on 12 pins, one LVS short
 and the router's 22 markers. Flat timing across the hierarchy gives the same
 setup and 137.7 ps of clock skew through the hierarchy against 100 ps, set by
-the top's own registers (124.4 ps from end to end). The top has no ECO stage
-yet; that is the next step.
+the top's own registers (124.4 ps from end to end). An ECO stage for the top's
+routed database, `make top-eco` (`flow/armyworm_me/eco.tcl`), is written but
+has not yet been run, and the final stage does not yet take its database.
+
+The flow repeats: built again from an empty build folder on another machine
+of the same kind, the partition's ECO chose the same 232 flavour swaps and its
+views gave the same worst slacks (+3.57 ps setup, +6.12 ps hold at SS), and
+the top's clock-tree stage gave the same figures as the build of `7d17a68`
+(69.4 ps of nominal skew through the hierarchy, 2,327 hold cells, setup
+-3.8 ps and hold -2.3 ps at SS). The top was not routed again.
 
 The top's earlier whole run (runs/armyworm_me_route3.rst, routing of
 `3298d89` with the views of the partition of `f3ae806`) ended in SIGNOFF FAIL
@@ -83,7 +91,7 @@ channel widths.
 
 What is open: the top's timing and clocks on the build of `7d17a68` (setup,
 hold, slew and capacitance, port-register skew, clock slew), for which the
-top needs an ECO stage on its routed database that is not yet written; its
+top needs an ECO round on its routed database (`make top-eco`, written, not yet run); its
 22 router markers and one LVS short (review finding R1 stays open until a
 detailed route ends clean); flat timing and skew through the
 hierarchy (137.7 ps); three surviving mutants of the top bench, which change
@@ -113,6 +121,7 @@ placed partition and the synthesized top.
 | `make partition-abstract` | the partition's LEF, SDC and Liberty at SS, TT and FF, from its latest database |
 | `make top-place`, `make top-cts`, `make top-groute`, `make top-ir-early` | the top's floorplan, grid, scan, placement, clock tree, global route and early IR run |
 | `make top-route`, `make top-final`, `make top-abstract` | the top's detailed route, fill, GDS with the partitions merged in, parasitics, and its LEF and Liberty views |
+| `make top-eco` | one ECO round on the top's routed database with extracted wires (written, not yet run; `make top-final` does not take it yet) |
 | `make handoff` | the hand-off views in `build/handoff/`, from both levels and their sign-off runs |
 | `make check-floorplan`, `make check-scan-shift`, `make check-reset-x`, `make check-slvt`, `make check-channels`, `make check-flat-timing`, `make check-skew` | the project's own checks |
 | `make signoff` | every level to GDS, `signoff run` at each level, the own checks and the hand-off views |
