@@ -119,23 +119,35 @@ top-cts: top-place
 # route of runs/armyworm_me_route4.rst has none.
 TOP_DROUTE_PASSES ?= 7
 TOP_DROUTE_THREADS ?= 10
-.PHONY: top-route-global top-route top-final
-top-route-global: top-cts
+.PHONY: top-route-repair top-route-global top-route top-final
+# First routing session: a global route and the repairs at its parasitics (route_repair.tcl)
+TOP_ROUTE_REPAIR_INPUTS := $(TOP_BUILD)/cts.stamp flow/armyworm_me/route_repair.tcl flow/armyworm_me/repair.tcl \
+	flow/armyworm_me/fastroute.tcl flow/armyworm_me/load.tcl flow/common/finish.tcl $(TOP_SDC)
+top-route-repair: top-cts
+	@$(TOP_REDO) check $(TOP_BUILD)/route_repair.stamp --output $(TOP_BUILD)/route_repair.odb $(TOP_SETTINGS) \
+	  $(TOP_ROUTE_REPAIR_INPUTS) || { \
+	  rm -f $(TOP_BUILD)/route_repair_congestion.rpt && \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/route_repair.log flow/armyworm_me/route_repair.tcl && \
+	  $(TOP_REDO) write $(TOP_BUILD)/route_repair.stamp $(TOP_SETTINGS) $(TOP_ROUTE_REPAIR_INPUTS); }
+
+# Second session: every net routed again from the repaired database, the guides kept for the detailed router
+TOP_ROUTE_GLOBAL_INPUTS := $(TOP_BUILD)/route_repair.stamp flow/armyworm_me/route_global.tcl \
+	flow/armyworm_me/fastroute.tcl flow/armyworm_me/load.tcl flow/armyworm_me/repair.tcl flow/common/finish.tcl $(TOP_SDC)
+top-route-global: top-route-repair
 	@$(TOP_REDO) check $(TOP_BUILD)/route_global.stamp --output $(TOP_BUILD)/route_global.odb $(TOP_SETTINGS) \
-	  $(TOP_BUILD)/cts.stamp flow/armyworm_me/route_global.tcl flow/armyworm_me/fastroute.tcl $(TOP_SDC) || { \
+	  $(TOP_ROUTE_GLOBAL_INPUTS) || { \
 	  rm -f $(TOP_BUILD)/route_congestion.rpt && \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/route_global.log flow/armyworm_me/route_global.tcl && \
-	  $(TOP_REDO) write $(TOP_BUILD)/route_global.stamp $(TOP_SETTINGS) $(TOP_BUILD)/cts.stamp \
-	    flow/armyworm_me/route_global.tcl flow/armyworm_me/fastroute.tcl $(TOP_SDC); }
+	  $(TOP_REDO) write $(TOP_BUILD)/route_global.stamp $(TOP_SETTINGS) $(TOP_ROUTE_GLOBAL_INPUTS); }
 
 TOP_DROUTE_SETTINGS := --setting "$(TOP_DONT_USE)" --setting "passes $(TOP_DROUTE_PASSES) threads $(TOP_DROUTE_THREADS)"
 top-route: top-route-global
 	@$(TOP_REDO) check $(TOP_BUILD)/route.stamp --output $(TOP_BUILD)/route.odb $(TOP_DROUTE_SETTINGS) \
-	  $(TOP_BUILD)/route_global.stamp flow/armyworm_me/route.tcl || { \
+	  $(TOP_BUILD)/route_global.stamp flow/armyworm_me/route.tcl flow/armyworm_me/fastroute.tcl flow/armyworm_me/load.tcl || { \
 	  TOP_DROUTE_PASSES=$(TOP_DROUTE_PASSES) $(subst -threads $(TOP_THREADS),-threads $(TOP_DROUTE_THREADS),$(TOP_OPENROAD)) \
 	    -log $(TOP_BUILD)/route.log flow/armyworm_me/route.tcl && \
 	  $(TOP_REDO) write $(TOP_BUILD)/route.stamp $(TOP_DROUTE_SETTINGS) $(TOP_BUILD)/route_global.stamp \
-	    flow/armyworm_me/route.tcl; }
+	    flow/armyworm_me/route.tcl flow/armyworm_me/fastroute.tcl flow/armyworm_me/load.tcl; }
 
 # The partition's views that the final stage and the top's own views take: those that sign-off reads. In a clean
 # build they are the ones that the top was built with; after the partition is routed again, its abstract may differ
@@ -148,10 +160,10 @@ TOP_OPENROAD_VIEWS = $(subst TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) TOP_PARTITIO
 
 # Fill and a DEF, the final database from it with the partition's LEF, then netlist, GDS and parasitics
 TOP_FINAL := $(addprefix $(TOP_BUILD)/,final.gds final.v final.SS.spef final.FF.spef)
-TOP_FINAL_INPUTS := $(TOP_BUILD)/route.stamp flow/armyworm_me/final.tcl flow/armyworm_me/final_db.tcl \
+TOP_FINAL_INPUTS := $(TOP_BUILD)/eco.stamp flow/armyworm_me/final.tcl flow/armyworm_me/final_db.tcl \
 	flow/armyworm_me/final_out.tcl flow/common/finish.tcl $(TOP_PARTITION_GDS) $(TOP_VIEW_PARTITION_LEF) \
 	$(TOP_VIEW_PARTITION_LIBS) $(TOP_SDC)
-top-final: top-route
+top-final: top-eco
 	@$(TOP_REDO) check $(TOP_BUILD)/final.stamp --output $(TOP_BUILD)/final.odb $(addprefix --output ,$(TOP_FINAL)) \
 	  $(TOP_SETTINGS) $(TOP_FINAL_INPUTS) || { \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/final.log flow/armyworm_me/final.tcl && \
@@ -190,10 +202,10 @@ handoff: top-abstract partition-abstract
 	cp build/signoff/armyworm_me/ir/VDD.voltage.csv build/signoff/armyworm_me/ir/VSS.voltage.csv $(HANDOFF)/
 	@ls -l $(HANDOFF)
 
-# ECO round on the routed database with extracted wires (flow/armyworm_me/eco.tcl). Written, not yet run, and not
-# yet taken by the final stage, which still reads route.odb.
+# ECO round on the routed database with extracted wires (flow/armyworm_me/eco.tcl), which the final stage takes
 .PHONY: top-eco
-TOP_ECO_INPUTS := $(TOP_BUILD)/route.stamp flow/armyworm_me/eco.tcl flow/armyworm_me/load.tcl flow/common/finish.tcl $(TOP_SDC)
+TOP_ECO_INPUTS := $(TOP_BUILD)/route.stamp flow/armyworm_me/eco.tcl flow/armyworm_me/repair.tcl flow/armyworm_me/fastroute.tcl \
+	flow/armyworm_me/load.tcl flow/common/finish.tcl $(TOP_SDC)
 top-eco: top-route
 	@$(TOP_REDO) check $(TOP_BUILD)/eco.stamp --output $(TOP_BUILD)/eco.odb $(TOP_DROUTE_SETTINGS) $(TOP_ECO_INPUTS) || { \
 	  TOP_DROUTE_PASSES=$(TOP_DROUTE_PASSES) $(subst -threads $(TOP_THREADS),-threads $(TOP_DROUTE_THREADS),$(TOP_OPENROAD)) \

@@ -1,16 +1,17 @@
-# Armyworm-ME top ECO on the routed database, with extracted wires. Written, not yet run: the build of
-# runs/armyworm_me_route4.rst missed setup by 175.6 ps at SS (a dispatcher gate driving 60.6 fF), slew on 1,347 pins
-# (the fill chain's wires between rows), and hold by 65.0 ps at FF (clk to axil_clk), all on wires that the stages
-# before routing had only estimated. This round repairs them on the extracted wires and routes what changed.
+# Armyworm-ME top ECO on the routed database, with extracted wires. The build of runs/armyworm_me_route4.rst, which
+# had no repair after the clock tree, missed setup by 175.6 ps at SS (a dispatcher gate driving 60.6 fF), slew on
+# 1,347 pins (the fill chain's wires between rows), and hold by 65.0 ps at FF (clk to axil_clk), all on wires that the
+# stages before routing had only estimated. The routing stage now repairs at the global route's parasitics
+# (route_repair.tcl); this round repairs what the extracted wires still show and routes what changed.
 #
 # The round: extraction, the incremental global route opened, repair of slew and capacitance, setup and hold, the
-# new and resized cells legalised with every other cell locked, the wires of each touched net destroyed, the
-# incremental global route closed, and the detailed router over the result.
+# new and resized cells legalised with every other cell locked, every signal wire destroyed with the guides kept, the
+# incremental global route closed (new guides for the changed nets), and the detailed router over the result.
 
 set ::env(FLOW_CORNERS) {SS FF}
 set top_input route.odb
 source flow/armyworm_me/load.tcl
-source flow/common/finish.tcl
+source flow/armyworm_me/repair.tcl
 
 extract_and_read $::env(TOP_BUILD)/eco_in
 set ::clock_tree_built 1
@@ -18,24 +19,20 @@ read_sdc constraints/armyworm_me.func.sdc
 read_sdc constraints/armyworm_me.scan.sdc
 set_propagated_clock [all_clocks]
 
-proc report_eco_timing {title} {
-    global corners
-    puts "timing $title"
-    foreach corner $corners {
-        puts [format "%s setup WNS %.1f TNS %.1f ps, hold WNS %.1f TNS %.1f ps" $corner \
-            [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-            [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
-    }
-    report_check_types -max_slew -max_capacitance -violators
-}
-report_eco_timing "extracted, before the ECO"
+report_top_timing "extracted, before the ECO"
+report_register_clocks "extracted, before the ECO"
+report_check_types -max_slew -max_capacitance -violators -scenes SS > $::env(TOP_BUILD)/eco_electrical_before.rpt
 
 # Each cell's master and place before the repairs
-set before {}
+set before [master_names]
+set placed {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The incremental global route with the settings of the top's other global routes (fastroute.tcl)
+source flow/armyworm_me/fastroute.tcl
+top_route_settings
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_last_gasp
@@ -43,27 +40,77 @@ repair_timing -setup -setup_margin 10 -skip_last_gasp
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
 
-# Only new and resized cells move: the others are locked while the placer legalises
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+# Hold that repair_timing leaves (RSZ-0064). On the extracted top of this stage's first run it stopped at -53.7 ps at
+# FF on src_sof into the source pin register, whose setup slack at SS was +276 ps: the input buffer there also feeds
+# port registers with 41 ps of setup slack. Each endpoint still short of hold gets a delay cell of its own in front of
+# its data pin, the smallest first, one more a round, and keeps it only while its setup slack at SS stays 10 ps or
+# more (or, where it had less, loses nothing).
+proc worst_at {pin side} {
+    set scenes [expr {$side eq "max" ? "SS" : $::corners}]
+    set worst 1e9
+    foreach scene $scenes {
+        foreach path [find_timing_paths -to $pin -path_delay $side -scenes $scene -group_path_count 1] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set mended 0
+set tried 0
+for {set round 0} {$round < 8} {incr round} {
+    # The endpoints are read out first: each search frees the paths of the one before.
+    set ends {}
+    foreach corner $corners {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 500 -endpoint_path_count 1 \
+                -slack_max 0] {
+            dict set ends [get_full_name [get_property $path endpoint]] 1
+        }
+    }
+    if {![dict size $ends]} {
+        break
+    }
+    set added 0
+    foreach name [dict keys $ends] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin] || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set setup [worst_at $pin max]
+        foreach cell $delay_cells {
+            set buffer eco_hold_$tried
+            insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -net [get_nets -of_objects $pin] -load_pins $pin \
+                -buffer_name $buffer -net_name eco_hold_net_$tried
+            incr tried
+            if {[worst_at $pin max] >= min(10.0, $setup)} {
+                incr mended
+                incr added
+                break
+            }
+            remove_buffers [get_cells $buffer]
+        }
+    }
+    puts "hold round $round: [dict size $ends] endpoints short, $added delay cells added"
+    if {!$added} {
+        break
     }
 }
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
+puts "hold: $mended delay cells in front of data pins"
+report_top_timing "after the repairs"
+
+# Only new and resized cells move
+legalize_new $before
 check_placement -verbose
 
-# Nets on every pin of a new, resized or moved cell lose their wires and are routed again
+# Nets on every pin of a new, resized or moved cell are those that the repairs changed. Every signal net then loses
+# its wires and keeps its guides, and the detailed router routes them all again. With only the changed nets' wires
+# destroyed (1,261 nets), the router read the other nets' wires back as broken (checkConnectivity on 6,176 nets),
+# started track assignment over on every net, and stopped with a segmentation fault in its first pass. Destroying
+# every wire and keeping the guides is the round that the ASAP7 notes of 'signoff help closing' describe as clean.
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
         continue
     }
     foreach pin [$inst getITerms] {
@@ -73,13 +120,18 @@ foreach inst [$block getInsts] {
         }
     }
 }
-dict for {name net} $touched {
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
-puts "ECO: [dict size $touched] nets to route again"
+puts "ECO: [dict size $touched] nets changed, wires of $destroyed nets destroyed"
 global_route -end_incremental
 global_connect
 
@@ -92,3 +144,4 @@ detailed_route \
 write_db $::env(TOP_BUILD)/eco.odb
 check_supplies
 report_open_nets
+report_top_timing "after the ECO, before extraction of its wires"

@@ -5,6 +5,42 @@
 # was the same with and without the copies (runs/armyworm_me_route.rst, section "The move of the M6 obstruction had no
 # effect"). It was dropped.
 
+# Layers and adjustments of every global route of the top: the repair session (route_repair.tcl), the route that the
+# detailed router takes (route_global.tcl) and the ECO's incremental route (eco.tcl).
+#
+# Clocks on M4 to M7. The clock-tree stage balances the register trees on M5's resistance (set_wire_rc -clock -layer
+# M5), and the setRC values of M2 and M3 are about twice M4's and M5's. With clocks on M2 to M7, the top's own
+# registers spread over 124.4 ps of arrival after routing against 65 ps at the tree, the latest at the far end of the
+# longest register tree (runs/armyworm_me_route4.rst). A global route with clocks held to M4 to M7 had once left
+# 1,636 of overflow in the spine (commit 3298d89); on M2 to M7 it left 1,643 (runs/armyworm_me_route2.rst), so the
+# layer bound did not raise it, and that overflow went with the spine's clearing (runs/armyworm_me_route4.rst).
+proc top_route_settings {} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+    # M7 holds through wires only, in the spine and over the port bands, with no pins to reach, so less of it is
+    # kept back.
+    set_global_routing_layer_adjustment M7 0.10
+    # M6 over the port bands carries only the jogs from the buses to the spine, with no pins to reach. The
+    # partitions' M6 supply straps already take about five of the nine tracks in each gcell that they cross, and with
+    # a quarter held back those gcells kept three: 748 of the 1,490 gcells over capacity in the route of
+    # runs/armyworm_me_route2.rst are such horizontal gcells at 194 to 200 and 212 to 218 um.
+    set_global_routing_layer_adjustment M6 0.05
+
+    # The clock tree builder's non-default rules (double spacing) come off the clock nets. FastRoute disables such a
+    # rule on one congested net at a time (GRT-0273) and runs its congestion iterations again: the global route that
+    # printed it on two nets took 2 hours 22 minutes, against 58 minutes for a trial that printed none
+    # (runs/armyworm_me_route.rst), and in the partition each such round took 20 minutes or more
+    # (runs/search_partition_route4.rst).
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+    }
+    puts "non-default rules cleared on $cleared clock nets"
+}
+
 # Clock nets first. On the flow's clock-tree database one global route of every net sent two trunk segments round
 # the crowded spine (314 and 311 um of guides for 41 um spans), which put 116 ps into one row's clock. The clock nets
 # are routed alone first, with every other net held special so that the router skips it; then every other net is

@@ -2,7 +2,7 @@
 # database from that DEF with the partition's current LEF (final_db.tcl), and a third writes the netlist, the GDS
 # with the partitions merged in and the parasitics (final_out.tcl).
 
-set top_input route.odb
+set top_input eco.odb
 source flow/armyworm_me/load.tcl
 source flow/common/finish.tcl
 

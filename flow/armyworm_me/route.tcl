@@ -4,8 +4,9 @@ set top_input route_global.odb
 source flow/armyworm_me/load.tcl
 source flow/common/finish.tcl
 
-# The guides are in the database; the layers are those of the global route.
-set_routing_layers -signal M2-M7 -clock M2-M7
+# The guides are in the database; the layers are those of the global route (fastroute.tcl).
+source flow/armyworm_me/fastroute.tcl
+top_route_settings
 
 # Ports onto the routing tracks. The floorplan now starts each row of ports on a track, so this moves no pin; it
 # stays as a guard. Before, each row started off the grid, 617 of the 717 ports lay 12 to 36 nm off their layer's
