@@ -82,12 +82,18 @@ for {set round 0} {$round < 8} {incr round} {
             insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -net [get_nets -of_objects $pin] -load_pins $pin \
                 -buffer_name $buffer -net_name eco_hold_net_$tried
             incr tried
+            # insert_buffer appends a number to the name that it is given, so the new cell is found as the pin's
+            # driver. remove_buffers with an empty or unmatched argument would strip every buffer in the design.
+            set delay [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+            if {![string match ${buffer}* [$delay getName]]} {
+                error "insert_buffer left no $cell in front of $name (its driver is [$delay getName])"
+            }
             if {[worst_at $pin max] >= min(10.0, $setup)} {
                 incr mended
                 incr added
                 break
             }
-            remove_buffers [get_cells $buffer]
+            remove_buffers [get_cells [$delay getName]]
         }
     }
     puts "hold round $round: [dict size $ends] endpoints short, $added delay cells added"
