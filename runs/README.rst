@@ -347,6 +347,16 @@ so their figures are estimates.
      - 0
      - 22 router markers after eight passes; DRC clean on 628 sampled windows
      - 1 LVS short, IR met (1.43% VDD, 1.35% VSS), skew through the hierarchy 137.7 ps
+   * - ``armyworm_me_route5``
+     - top
+     - rebuilt from an empty build folder at ``90851e1``: repair at the first global route, clock nets on M4 to M7,
+       one ECO round on the extracted wires that routes every net again; whole sign-off run
+     - -99.8 ps (sign-off)
+     - -374 ps (19 endpoints)
+     - met at every corner (sign-off); flat -38.9 ps SS, -23.3 ps FF
+     - 6 gcells, one track each
+     - 25 router markers after the ECO round's eight passes; DRC clean on 628 sampled windows
+     - 3 LVS shorts, IR met (1.36% VDD, 1.40% VSS), skew through the hierarchy 128.9 ps
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` (the partition's run of
-``search_partition_route5`` and the top's whole run of ``armyworm_me_route4``), not by hand.
+``search_partition_route5`` and the top's whole run of ``armyworm_me_route5``), not by hand.
