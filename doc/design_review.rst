@@ -68,7 +68,12 @@ level and its ``+test`` name, with partition for the testbench
        detailed route leaves 22 markers after eight passes, 19 of them on
        M3 beside the spine's strap pair (``runs/armyworm_me_route4.rst``).
        What raised the overflow from 160 in the earlier builds was not
-       found; the cleared stretch removed it. The finding stays open until
+       found; the cleared stretch removed it. The build with a repair at the
+       first global route and clock nets on M4 to M7 left 6 gcells of M6 in
+       the spine one track over, 24 markers after eight passes and, after
+       the ECO round routed every net again, 25, in the same two places:
+       beside the spine's strap pair and in slot 3 north of the inner
+       corner (``runs/armyworm_me_route5.rst``). The finding stays open until
        a detailed route ends clean.
    * - R2
      - Search points could fall outside the fetched window. With a 40-sample
