@@ -4,15 +4,25 @@
 # stages before routing had only estimated. The routing stage now repairs at the global route's parasitics
 # (route_repair.tcl); this round repairs what the extracted wires still show and routes what changed.
 #
-# The round: extraction, the incremental global route opened, repair of slew and capacitance, setup and hold, the
-# new and resized cells legalised with every other cell locked, every signal wire destroyed with the guides kept, the
-# incremental global route closed (new guides for the changed nets), and the detailed router over the result.
+# The round: extraction read over a placement estimate (for the nets that the repairs change), repair of slew and
+# capacitance, setup and hold, the new and resized cells legalised with every other cell locked, a global route of
+# the changed nets alone, every signal wire destroyed with the guides kept, and the detailed router over the result.
 
 set ::env(FLOW_CORNERS) {SS FF}
 set top_input route.odb
 source flow/armyworm_me/load.tcl
 source flow/armyworm_me/repair.tcl
 
+# Parasitics of the nets that the repairs change. The extracted wires are read over an estimate of every net from
+# placement, so that a net that a repair splits or whose cell it resizes gets the estimate again, and every other net
+# keeps its extracted wires. Without the estimate the changed nets had no parasitics at all (EST-0027): the round of
+# runs/armyworm_me_route5.rst judged its repairs on bare pins and read -3.8 ps at SS, and the extracted wires then
+# gave -99.8 ps on the same path. The estimate's wire resistance and capacitance are those of the kit's signal
+# wire times 1.3: on 615 nets of the routed partition over 15 um long, the extracted wire capacitance was 1.09 times
+# the estimate at the median and 1.31 times it at the 90th percentile (route.odb against its extraction, eco_in.spef).
+set wire_factor 1.3
+set_wire_rc -signal -resistance [expr {3.23151E-02 * $wire_factor}] -capacitance [expr {1.73323E-01 * $wire_factor}]
+estimate_parasitics -placement
 extract_and_read $::env(TOP_BUILD)/eco_in
 set ::clock_tree_built 1
 read_sdc constraints/armyworm_me.func.sdc
@@ -30,10 +40,11 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# The incremental global route with the settings of the top's other global routes (fastroute.tcl)
+# The settings of the top's other global routes (fastroute.tcl). No incremental global route is opened: with the
+# estimate above in place, repair_timing stopped in its first pass with GRT-0703 (no segment of the routing at a
+# pin's position) under an open incremental route. The changed nets are routed alone after the repairs, below.
 source flow/armyworm_me/fastroute.tcl
 top_route_settings
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 # Delay cells for hold, as at the clock tree (cts.tcl)
@@ -126,6 +137,32 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# The changed nets get guides of their own from a global route in which every other net is held special, so that
+# FastRoute skips it and its guides stay in the database, as in the trunk-first route (fastroute.tcl). The held
+# nets' tracks are not counted there, so the changed nets take their shortest routes, as the placement estimate of
+# the repairs assumed, and the detailed router resolves what they meet.
+set held {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+        $net setSpecial
+        lappend held $net
+    }
+}
+global_route -allow_congestion
+foreach net $held {
+    $net clearSpecial
+}
+set missing 0
+dict for {name net} $touched {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
+        incr missing
+    }
+}
+if {$missing} {
+    error "$missing changed nets have no global route guides"
+}
+
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -137,8 +174,7 @@ foreach net [$block getNets] {
         incr destroyed
     }
 }
-puts "ECO: [dict size $touched] nets changed, wires of $destroyed nets destroyed"
-global_route -end_incremental
+puts "ECO: [dict size $touched] nets changed and routed globally, [llength $held] held, wires of $destroyed nets destroyed"
 global_connect
 
 detailed_route \
