@@ -204,7 +204,8 @@ handoff: top-abstract partition-abstract
 
 # ECO round on the routed database with extracted wires (flow/armyworm_me/eco.tcl), which the final stage takes
 .PHONY: top-eco
-TOP_ECO_INPUTS := $(TOP_BUILD)/route.stamp flow/armyworm_me/eco.tcl flow/armyworm_me/repair.tcl flow/armyworm_me/fastroute.tcl \
+TOP_ECO_INPUTS := $(TOP_BUILD)/route.stamp flow/armyworm_me/eco.tcl flow/armyworm_me/clock_eco.tcl flow/armyworm_me/repair.tcl \
+	flow/armyworm_me/fastroute.tcl \
 	flow/armyworm_me/load.tcl flow/common/finish.tcl $(TOP_SDC)
 top-eco: top-route
 	@$(TOP_REDO) check $(TOP_BUILD)/eco.stamp --output $(TOP_BUILD)/eco.odb $(TOP_DROUTE_SETTINGS) $(TOP_ECO_INPUTS) || { \

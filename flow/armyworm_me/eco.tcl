@@ -4,7 +4,8 @@
 # stages before routing had only estimated. The routing stage now repairs at the global route's parasitics
 # (route_repair.tcl); this round repairs what the extracted wires still show and routes what changed.
 #
-# The round: extraction read over a placement estimate (for the nets that the repairs change), repair of slew and
+# The round: extraction read over a placement estimate (for the nets that the repairs change), the clock changes of
+# clock_eco.tcl (register feeds balanced on the extracted wires, clock buffers moved for slew), repair of slew and
 # capacitance, setup and hold, the new and resized cells legalised with every other cell locked, a global route of
 # the changed nets alone, every signal wire destroyed with the guides kept, and the detailed router over the result.
 
@@ -12,6 +13,7 @@ set ::env(FLOW_CORNERS) {SS FF}
 set top_input route.odb
 source flow/armyworm_me/load.tcl
 source flow/armyworm_me/repair.tcl
+source flow/armyworm_me/clock_eco.tcl
 
 # Parasitics of the nets that the repairs change. The extracted wires are read over an estimate of every net from
 # placement, so that a net that a repair splits or whose cell it resizes gets the estimate again, and every other net
@@ -31,14 +33,41 @@ set_propagated_clock [all_clocks]
 
 report_top_timing "extracted, before the ECO"
 report_register_clocks "extracted, before the ECO"
+report_port_registers clk SS "extracted, before the ECO"
 report_check_types -max_slew -max_capacitance -violators -scenes SS > $::env(TOP_BUILD)/eco_electrical_before.rpt
 
-# Each cell's master and place before the repairs
+# Each cell's master and place before the changes
 set before [master_names]
 set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+
+# Clocks first (clock_eco.tcl), since the repairs below time the data paths against them: each register feed padded
+# or unpadded to the partitions' insertion delay, with the port budgets read again against the new mean, and the
+# buffers behind clock pins over 55 ps moved to their sinks. Sign-off's limit of 60 ps holds at TT; the session
+# has SS and FF, whose larger slew (SS) is held to 55 ps here: on the routed database of runs/armyworm_me_route5.rst
+# 43 register clock pins read over 55 ps at SS, the largest 68.9 ps, behind two buffers that can move.
+set clock_nets [balance_register_feeds SS $::env(TOP_PARTITION_LIB) 3]
+read_sdc constraints/armyworm_me.func.sdc
+read_sdc constraints/armyworm_me.scan.sdc
+set_propagated_clock [all_clocks]
+set moved [move_clock_drivers [clock_slew_violators 55]]
+foreach name $moved {
+    dict unset before $name
+}
+# These changes edit nets in the database directly, which the parasitics estimator does not follow: on the first run
+# of this round repair_design stopped at once with EST-0104 (inconsistent parasitics state). Every net is estimated
+# again and the extraction read over the estimate once more. A clock net whose pins changed keeps its extracted wire
+# (a padding stage stands at the pin that it serves, so the wire's length hardly changes), and the new nets take the
+# estimate.
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner $::env(TOP_BUILD)/eco_in.$corner.spef
+}
+report_top_timing "after the clock changes"
+report_register_clocks "after the clock changes"
+report_port_registers clk SS "after the clock changes"
 
 # The settings of the top's other global routes (fastroute.tcl). No incremental global route is opened: with the
 # estimate above in place, repair_timing stopped in its first pass with GRT-0703 (no segment of the routing at a
@@ -125,6 +154,9 @@ check_placement -verbose
 # started track assignment over on every net, and stopped with a segmentation fault in its first pass. Destroying
 # every wire and keeping the guides is the round that the ASAP7 notes of 'signoff help closing' describe as clean.
 set touched {}
+foreach name $clock_nets {
+    dict set touched $name [$block findNet $name]
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
@@ -186,4 +218,5 @@ detailed_route \
 write_db $::env(TOP_BUILD)/eco.odb
 check_supplies
 report_open_nets
-report_top_timing "after the ECO, before extraction of its wires"
+# No timing here: the wires are new and not extracted, so the nets would take placement's estimate. Sign-off and the
+# flat timing check read the final stage's extraction.

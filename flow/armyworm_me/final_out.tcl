@@ -13,22 +13,13 @@ stream_gds armyworm_me $::env(TOP_BUILD)/final.def $::env(TOP_BUILD)/final.gds $
     [list $::env(TOP_PARTITION_LEF)] [list $::env(TOP_PARTITION_GDS)]
 
 # Parasitics. The kit gives one set of extraction rules for every corner, so the slow and fast files hold the same
-# extraction.
-extract_and_read $::env(TOP_BUILD)/final
-set ::clock_tree_built 1
-read_sdc constraints/armyworm_me.func.sdc
-read_sdc constraints/armyworm_me.scan.sdc
-set_propagated_clock [all_clocks]
-
-report_tns
+# extraction. They are written, not read back: this database comes from the DEF, whose instance names hold the
+# hierarchy's '/', and reading its own extraction back gave over 1,000 warnings that an instance was not found
+# (STA-1648, until the message limit stopped them, on the build of 90851e1), so the timing that this session printed
+# was not the layout's. Sign-off times the layout from its own extraction, and the flat timing check
+# (scripts/check_flat_timing.tcl) reads these files with final.v.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 foreach corner $corners {
-    puts "setup at $corner"
-    report_checks -path_delay max -scenes $corner -format slack_only
-    puts "hold at $corner"
-    report_checks -path_delay min -scenes $corner -format slack_only
+    write_spef $::env(TOP_BUILD)/final.$corner.spef
 }
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
-    -format full_clock_expanded > $::env(TOP_BUILD)/final_timing.rpt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
-    -format full_clock_expanded >> $::env(TOP_BUILD)/final_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
