@@ -73,8 +73,12 @@ level and its ``+test`` name, with partition for the testbench
        the spine one track over, 24 markers after eight passes and, after
        the ECO round routed every net again, 25, in the same two places:
        beside the spine's strap pair and in slot 3 north of the inner
-       corner (``runs/armyworm_me_route5.rst``). The finding stays open until
-       a detailed route ends clean.
+       corner (``runs/armyworm_me_route5.rst``). The ECO round of ``e9df361``
+       leaves 19, all on M3 against the via stacks that join M2 to the M7
+       straps at every rail, 12 of the 16 that touch a supply on scan enable
+       nets whose enable pins sit under a stack
+       (``runs/armyworm_me_route6.rst``). The finding stays open until a
+       detailed route ends clean.
    * - R2
      - Search points could fall outside the fetched window. With a 40-sample
        pan the zero vector lies at window x 72 (or -8), and its span reads

@@ -357,6 +357,18 @@ so their figures are estimates.
      - 6 gcells, one track each
      - 25 router markers after the ECO round's eight passes; DRC clean on 628 sampled windows
      - 3 LVS shorts, IR met (1.36% VDD, 1.40% VSS), skew through the hierarchy 128.9 ps
+   * - ``armyworm_me_route6``
+     - top
+     - the ECO round on the routed database of ``90851e1`` run again with parasitics for its changed nets
+       (``99063c1``, sign-off stopped after its timing checks) and with a clock step that balances the register
+       feeds on the extracted wires (``e9df361``); whole sign-off run of the second
+     - -66.0 ps (sign-off)
+     - -900 ps (19 endpoints)
+     - -8.1 ps FF (5 endpoints, sign-off); flat -3.8 ps SS, -12.9 ps FF
+     - 6 gcells, one track each (the global route of ``90851e1``)
+     - 19 router markers after the ECO round's eight passes; DRC clean on 628 sampled windows
+     - 2 LVS shorts, clock checks met, IR met (1.35% VDD, 1.45% VSS), skew through the hierarchy 125.1 ps
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` (the partition's run of
-``search_partition_route5`` and the top's whole run of ``armyworm_me_route5``), not by hand.
+``search_partition_route5`` and the top's whole runs of ``armyworm_me_route5`` and ``armyworm_me_route6``), not by
+hand.

@@ -216,6 +216,10 @@ partitions by their Liberty views, meets hold; flat timing does not. The top's r
 the extracted wires before the round and 707.7 to 827.6 ps after it: routing every clock net again moved them about
 50 ps later without narrowing their spread (115.1 and 119.9 ps).
 
+*Correction (runs/armyworm_me_route6.rst): the two ranges are different measures, the first midway between early and
+late, the second the late arrival. Sign-off's midway arrivals after the round are 658.7 to 773.7 ps, and the clocks
+did not move.*
+
 Next
 ----
 
