@@ -40,11 +40,11 @@ to the partitions' insertion delay and moves the buffers behind slow clock
 pins. The top's whole `signoff run` on the layout of `e9df361` ends in
 SIGNOFF OPEN with 26 checks passing (25 on `90851e1`), every miss in
 `signoff/pending`; DRC found no judged marker in the 628 windows it ran on.
-The clock checks now pass: the registers on port paths lie
-within 42.1 ps of the mean at every corner (49.7 ps at SS before) and no
-clock pin is over 60 ps at TT (63.2 ps before). Capacitance is met and the
-static drop meets 2.0% (1.35% on VDD, 1.45% on VSS). The misses: setup -66.0 ps at SS on the
-dispatcher's source reset net (19 endpoints; -99.8 ps before), hold -8.1 ps
+The clock checks now pass: the registers on port paths lie within 42.1 ps of
+the mean at every corner (49.7 ps at SS before) and no clock pin is over
+60 ps at TT (63.2 ps before). Capacitance is met and the
+static drop meets 2.0% (1.35% on VDD, 1.45% on VSS). The misses: setup
+-66.0 ps at SS on the dispatcher's source reset net (19 endpoints; -99.8 ps before), hold -8.1 ps
 at FF from `src_sof` (5 endpoints), slew over the limit on 33 pins (66
 before), two LVS shorts and the router's 19 markers, all on M3 against the
 via stacks of the M7 straps, most on scan enable nets. Flat timing across the
@@ -83,16 +83,17 @@ RTL, both self-checking benches (with line and branch coverage and mutants
 passing at both levels), constraints by mode, synthesis, floorplan, power
 grid, scan stitching, placement and clock tree of both levels, the top's
 static IR drop and its clock checks (port-register skew and clock slew) in
-sign-off, the whole partition to its
-signed-off layout and views (SIGNOFF PASS at `f139b0f`, repeated on the build
-of `90851e1`), a whole sign-off run of the top to its verdict, and the
+sign-off, the whole partition to its signed-off layout and views (SIGNOFF
+PASS at `f139b0f`, repeated on the build of `90851e1`), a whole sign-off run of the top to its verdict, and the
 project's own checks: floorplan and scan targets, scan shift, four-state
 reset, SLVT share and channel widths.
 
 What is open: the top's setup (-66.0 ps), hold at FF (-8.1 ps) and slew (33
-pins) on the layout of `e9df361`, on nets that the ECO round's detailed
-route, which routes every net again, takes round the spine; a round that
-keeps the unchanged nets' wires is the next step. Its 19 router markers and
+pins) on the layout of `e9df361`. The ECO round's repairs met setup and left
+one hold endpoint at -7.0 ps on its own estimates, but it routes every net
+again after them, and the worst slew is at the load of a net that the router
+takes round the spine (286.8 ps before the round, 631.3 ps after it); a round
+that keeps the unchanged nets' wires is the next step. Its 19 router markers and
 two LVS shorts lie on M3 against the via stacks of the M7 straps, most on
 scan enable nets at registers placed under a stack, and the global route of
 `90851e1` has 6 gcells of M6 one track over (review finding R1 stays open
