@@ -70,3 +70,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 600
+
+# Outline frozen with the RTL: the L's 426.3 x 722.78 um bounding box, from the partition outline and channels of at most 12 um.
+[[goal]]
+figure = "die_area_um2"
+max = 308122

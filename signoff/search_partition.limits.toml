@@ -40,3 +40,8 @@ macro_mw.fakeram7_64x256 = 5.0
 [[goal]]
 figure = "bench_search_cycles"
 max = 4800
+
+# Outline frozen with the RTL: a 198.99 x 110.97 um core with 1.08 um margins, sized for 53% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 22757
