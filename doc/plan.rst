@@ -434,20 +434,52 @@ top's delay to the partition clock pins plus I. ``axil_clk`` enters on the
 south edge, and its tree must reach the crossing registers in slot 3 at the
 same insertion delay as ``clk`` does there.
 
-The core clock skew must be at most 100 ps through the hierarchy. We split it
-as follows:
+The core clock skew must be at most 100 ps through the hierarchy: the latest
+rising ``clk`` arrival at any register or SRAM clock pin of either level
+against the earliest, at SS, as the flat skew check reads it. The budget
+below puts the top's own registers inside the span of the partitions'
+registers, so that the skew through the hierarchy is the partitions' span
+alone. The figures measured are the flat check's on the layout of
+``e9df361`` (runs/armyworm_me_route6.rst).
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Planned skew (ps)
-   * - Inside a partition
-     - 50
-   * - Between the clock pins of the eight partitions
-     - 20
-   * - The top's own registers, beyond the range that the partitions' registers span
-     - 30
+     - Budget (ps)
+     - Measured (ps)
+   * - Inside a partition (its own tree, latest against earliest register)
+     - 65
+     - 64.3
+   * - Between the clock pins of the eight partitions (late arrivals)
+     - 25
+     - 20.0 (484.2 to 504.2)
+   * - The partitions' registers together
+     - 90
+     - 85.7 (698.7 to 784.4)
+   * - The top's own registers beyond the partitions' span
+     - 0
+     - 39.4 (741.1 to 823.8, the latest under ``clk_row_3``)
+   * - Margin
+     - 10
+     -
+
+The top's registers spread over 82.7 ps on that layout, which alone fits
+inside the partitions' 85.7 ps only if it is aimed exactly. The top's tree is
+therefore aimed by the ECO round's clock step (``clock_eco.tcl``) on the
+extracted wires, in late arrivals at SS, the skew check's own measure: the
+latest top register no later than the latest partition register where the
+feeds allow (a row feed with no padding stage left may take its input one
+trunk stage earlier), and every register group whose earliest register lies
+below the partitions' earliest padded up to it. The partitions' span is taken
+from their clock pins plus their model's clock tree (``min_clock_tree_path``
+to ``max_clock_tree_path``); the model's earliest register lies 12.5 ps below
+the flat timing's, which is kept as margin. The spread inside the top's feeds
+comes mostly from the clock gates: on the routed database of
+runs/armyworm_me_route6.rst the registers behind a gate arrived about 40 ps
+after the ungated leaves of the same feed. If the budget cannot close with
+the partition's present tree (65 ps of its own), that tree is rebuilt for
+less skew and the partition signed off again.
 
 Port budgets count from the mean clock arrival at the port registers, so the
 insertion delay itself costs no budget. The partition's own port budgets

@@ -7,7 +7,8 @@
 # The round: extraction read over a placement estimate (for the nets that the repairs change), the clock changes of
 # clock_eco.tcl (register feeds balanced on the extracted wires, clock buffers moved for slew), repair of slew and
 # capacitance, setup and hold, the new and resized cells legalised with every other cell locked, a global route of
-# the changed nets alone, every signal wire destroyed with the guides kept, and the detailed router over the result.
+# the touched nets alone, and their wires destroyed. A second session (eco_route.py) routes the touched nets in
+# detail with every other net's routed wires kept as they are.
 
 set ::env(FLOW_CORNERS) {SS FF}
 set top_input route.odb
@@ -36,19 +37,41 @@ report_register_clocks "extracted, before the ECO"
 report_port_registers clk SS "extracted, before the ECO"
 report_check_types -max_slew -max_capacitance -violators -scenes SS > $::env(TOP_BUILD)/eco_electrical_before.rpt
 
-# Each cell's master and place before the changes
+# Each cell's master and place, and each net's pins, before the changes
 set before [master_names]
 set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+proc net_connections {} {
+    global block
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach port [$net getBTerms] {
+            lappend pins port/[$port getName]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return $nets
+}
+set connections [net_connections]
 
 # Clocks first (clock_eco.tcl), since the repairs below time the data paths against them: each register feed padded
-# or unpadded to the partitions' insertion delay, with the port budgets read again against the new mean, and the
-# buffers behind clock pins over 55 ps moved to their sinks. Sign-off's limit of 60 ps holds at TT; the session
-# has SS and FF, whose larger slew (SS) is held to 55 ps here: on the routed database of runs/armyworm_me_route5.rst
-# 43 register clock pins read over 55 ps at SS, the largest 68.9 ps, behind two buffers that can move.
-set clock_nets [balance_register_feeds SS $::env(TOP_PARTITION_LIB) 3]
+# or unpadded by whole stages so that the late arrivals of the top's registers and the partitions' span as little as
+# the stages allow, within the partitions' span where they can (the budget of doc/plan.rst, clock skew budget), with
+# the port budgets read again against the new mean, and the buffers behind clock pins over 55 ps moved to their
+# sinks. Sign-off's slew limit of 60 ps holds at TT; the session has SS and FF, whose larger slew (SS) is held to
+# 55 ps here: on the routed database of runs/armyworm_me_route5.rst 43 register clock pins read over 55 ps at SS,
+# the largest 68.9 ps, behind two buffers that can move.
+report_feeds SS "extracted, before the ECO"
+balance_register_feeds SS $::env(TOP_PARTITION_LIB) 3 $::env(TOP_BUILD)/eco_in
 read_sdc constraints/armyworm_me.func.sdc
 read_sdc constraints/armyworm_me.scan.sdc
 set_propagated_clock [all_clocks]
@@ -67,6 +90,7 @@ foreach corner $corners {
 }
 report_top_timing "after the clock changes"
 report_register_clocks "after the clock changes"
+report_feeds SS "after the clock changes"
 report_port_registers clk SS "after the clock changes"
 
 # The settings of the top's other global routes (fastroute.tcl). No incremental global route is opened: with the
@@ -148,31 +172,48 @@ report_top_timing "after the repairs"
 legalize_new $before
 check_placement -verbose
 
-# Nets on every pin of a new, resized or moved cell are those that the repairs changed. Every signal net then loses
-# its wires and keeps its guides, and the detailed router routes them all again. With only the changed nets' wires
-# destroyed (1,261 nets), the router read the other nets' wires back as broken (checkConnectivity on 6,176 nets),
-# started track assignment over on every net, and stopped with a segmentation fault in its first pass. Destroying
-# every wire and keeping the guides is the round that the ASAP7 notes of 'signoff help closing' describe as clean.
+# The nets that the changes touched: every net whose pins differ from before (a new net, a pin moved to another
+# net by a buffer that was added or removed, or inputs swapped by the timing repair), and every net on a pin of a
+# new, resized or moved cell. Only these lose their wires; every other net keeps its routed wires as they are.
+# An earlier version counted only the nets on pins of new, resized or moved cells (1,261 nets on the routed database
+# of runs/armyworm_me_route5.rst): the detailed router then read 6,176 of the kept nets as broken and stopped with a
+# segmentation fault, and the round destroyed every wire instead. That count left out the nets whose pins had
+# changed without their cells changing: repair_timing swaps inputs of unchanged gates and removes buffers, which
+# joins the buffer's two nets, and the clock step rewires register feeds; such a kept net's wire then ends at pins
+# that are no longer on it, or misses pins that are. Counted here as "rewired".
 set touched {}
-foreach name $clock_nets {
-    dict set touched $name [$block findNet $name]
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+set counts {new 0 rewired 0 moved 0}
+dict for {name pins} [net_connections] {
+    if {![dict exists $connections $name]} {
+        dict set touched $name new
+        dict incr counts new
         continue
     }
-    foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    if {[dict get $connections $name] ne $pins} {
+        dict set touched $name rewired
+        dict incr counts rewired
+        continue
+    }
+    foreach pin $pins {
+        set inst [file dirname $pin]
+        if {$inst eq "port"} {
+            continue
+        }
+        set cell [$block findInst $inst]
+        if {![dict exists $placed $inst]
+                || [dict get $placed $inst] ne [list [[$cell getMaster] getName] {*}[$cell getLocation]]} {
+            dict set touched $name moved
+            dict incr counts moved
+            break
         }
     }
 }
+puts "ECO: nets touched: [dict get $counts new] new, [dict get $counts rewired] rewired, [dict get $counts moved] on a\
+    new, resized or moved cell"
 
-# The changed nets get guides of their own from a global route in which every other net is held special, so that
+# The touched nets get guides of their own from a global route in which every other net is held special, so that
 # FastRoute skips it and its guides stay in the database, as in the trunk-first route (fastroute.tcl). The held
-# nets' tracks are not counted there, so the changed nets take their shortest routes, as the placement estimate of
+# nets' tracks are not counted there, so the touched nets take their shortest routes, as the placement estimate of
 # the repairs assumed, and the detailed router resolves what they meet.
 set held {}
 foreach net [$block getNets] {
@@ -186,37 +227,34 @@ foreach net $held {
     $net clearSpecial
 }
 set missing 0
-dict for {name net} $touched {
+dict for {name kind} $touched {
+    set net [$block findNet $name]
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
         incr missing
     }
 }
 if {$missing} {
-    error "$missing changed nets have no global route guides"
+    error "$missing touched nets have no global route guides"
 }
 
 set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set wire [$net getWire]
+dict for {name kind} $touched {
+    set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr destroyed
     }
 }
-puts "ECO: [dict size $touched] nets changed and routed globally, [llength $held] held, wires of $destroyed nets destroyed"
+puts "ECO: [dict size $touched] nets touched and routed globally, [llength $held] held with their wires, wires of\
+    $destroyed nets destroyed"
 global_connect
 
-detailed_route \
-    -output_drc $::env(TOP_BUILD)/eco_drc.rpt \
-    -drc_report_iter_step 1 \
-    -droute_end_iter $::env(TOP_DROUTE_PASSES) \
-    -verbose 1
-
-write_db $::env(TOP_BUILD)/eco.odb
-check_supplies
-report_open_nets
-# No timing here: the wires are new and not extracted, so the nets would take placement's estimate. Sign-off and the
-# flat timing check read the final stage's extraction.
+# The patched layout for the detailed route of the touched nets (eco_route.py): the database, a DEF of it, the
+# touched nets' names and the guides. No timing here: the touched nets have no wires yet. Sign-off and the flat
+# timing check read the final stage's extraction.
+write_db $::env(TOP_BUILD)/eco_pre_route.odb
+write_def $::env(TOP_BUILD)/eco_pre_route.def
+write_guides $::env(TOP_BUILD)/eco_pre_route.guide
+set file [open $::env(TOP_BUILD)/eco_touched.txt w]
+puts $file [join [lsort [dict keys $touched]] "\n"]
+close $file

@@ -53,8 +53,13 @@ add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.
 # Every stack through V6, and M8 to M9, at a set cut pitch, since the default arrays break the V6 and V8 spacing
 # rules. The rails' stacks to M7 came out at 66 nm, a 34 nm gap, and sign-off's DRC found 29,376 such V6 markers
 # (runs/armyworm_me_route3.rst).
+# The rails' stacks are two cuts wide. With a cut at every 78 nm of the 0.544 um strap (seven), each stack's M3 bar
+# was 0.496 um wide, 14 of M3's 36 nm tracks, at every rail of its net under every strap: the detailed route of
+# runs/armyworm_me_route6.rst left all its 19 markers and both LVS shorts on M3 against those bars, 12 of 16 on scan
+# enable nets whose pins sat under a stack. Two cuts leave bars of 0.106 um on M3 (three tracks). The stack's one
+# V5 cut, which M6's width allows, was already its narrowest level.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

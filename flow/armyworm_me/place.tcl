@@ -3,7 +3,11 @@
 set top_input scan.odb
 source flow/armyworm_me/load.tcl
 
-# Port buffers
+# Synthesis buffers out, then port buffers. Synthesis splits high fanout without knowing where the loads will stand:
+# in the layout of runs/armyworm_me_route6.rst the dispatcher's source reset ran from its register at y 158 um
+# through a synthesis buffer at y 14 um, by the source pins, and back up to loads at y 180 um, and the worst setup
+# path (-66.0 ps) ran along it. repair_design buffers every net by placement below.
+remove_buffers
 buffer_ports
 
 # Source pin stage
@@ -193,7 +197,10 @@ repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 
 estimate_parasitics -placement
 
-# Long spine and edge nets, then setup with ideal clocks
+# Long spine and edge nets, then setup with ideal clocks. No net drives more than 24 pins, so that high-fanout nets
+# such as the scan enable (one port to every scan flop) get a tree by placement: in the layout of
+# runs/armyworm_me_route6.rst, single BUFx24s drove 46 to 75 scan enable pins each, across the grid's via stacks.
+set_max_fanout 24 [current_design]
 repair_design
 repair_timing -setup
 detailed_placement
