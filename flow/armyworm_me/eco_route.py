@@ -140,6 +140,8 @@ for net in block.getNets():
         hold(net)
 print(f"ECO route: {len(held)} nets held, {shapes} routed shapes made special wires")
 design.evalTclString(f"set_thread_count {threads}")
+# The layers of the top's global routes (fastroute.tcl): without them the router also took M8, M9 and Pad
+design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
 
 routing = set(touched)
 previous = None
@@ -156,10 +158,12 @@ for round_number in (1, 2, 3):
     design.evalTclString(f"read_guides {guide_path}")
     report = os.path.join(build, f"eco_drc_{round_number}.rpt")
     print(f"ECO route: round {round_number}, {len(routing)} nets routed, {len(held)} held")
-    # The signal layers of the top's global routes (fastroute.tcl): without them the router took the Pad layer
+    if os.path.exists(report):
+        os.remove(report)
     design.evalTclString(
-        f"detailed_route -output_drc {report} -drc_report_iter_step 1 -droute_end_iter {passes} "
-        f"-bottom_routing_layer M2 -top_routing_layer M7 -verbose 1")
+        f"detailed_route -output_drc {report} -drc_report_iter_step 1 -droute_end_iter {passes} -verbose 1")
+    if not os.path.exists(report):
+        stop(f"round {round_number}: the detailed router wrote no report {report}")
     count = markers(report)
     print(f"ECO route: round {round_number} leaves {count} markers")
     if count == 0 or (previous is not None and count >= previous) or round_number == 3:

@@ -3,12 +3,9 @@
 set top_input scan.odb
 source flow/armyworm_me/load.tcl
 
-# Synthesis buffers out, then port buffers. Synthesis splits high fanout without knowing where the loads will stand:
-# in the layout of runs/armyworm_me_route6.rst the dispatcher's source reset ran from its register at y 158 um
-# through a synthesis buffer at y 14 um, by the source pins, and back up to loads at y 180 um, and the worst setup
-# path (-66.0 ps) ran along it. repair_design buffers every net by placement below.
-remove_buffers
+# Port buffers
 buffer_ports
+
 
 # Source pin stage
 # The pin registers and the port's frame counters see src_valid and src_sof 300 ps into the cycle, so they stand in
@@ -190,6 +187,58 @@ puts [format "spine stretch x %.3f to %.3f um, y %.3f to %.3f um: %d stage cells
 foreach inst [concat $pin_stage $stage_registers $kept] {
     $inst setPlacementStatus PLACED
 }
+
+# Synthesis buffers out of the reset trees. Synthesis splits a reset register's fanout without knowing where the
+# loads will stand: in the layout of runs/armyworm_me_route6.rst the dispatcher's source reset ran from its register
+# at y 158 um through a synthesis buffer at y 14 um, by the source pins, and back up to loads at y 180 um, and the
+# worst setup path (-66.0 ps) ran along it. After global placement, the buffers behind each local reset register
+# (reset_stage, through its output inverter) go, and repair_design buffers those nets by placement below. Removed
+# before global placement, the placement changed as a whole: with every synthesis buffer removed (2,367), and again
+# with only the 14 of the reset trees, the placer pulled the register file and the predictor down the spine (their
+# cells there rose from 224 to over 2,300 between y 120 and 240 um), and with all removed the first global route
+# overflowed in 3,107 gcells there. Both placements ended in the placer's divergence guard (GPL-0324).
+set reset_buffers {}
+foreach inst [$block getInsts] {
+    if {![regexp {(^|/)u_[a-z_]*reset/delayed_rst_n} [$inst getName]] || ![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set stage [file dirname [$inst getName]]
+    set nets {}
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend nets [$pin getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach pin [$net getITerms] {
+            set load [$pin getInst]
+            set master [[$load getMaster] getName]
+            if {![$pin isInputSignal]} {
+                continue
+            }
+            if {[string match BUF* $master]} {
+                lappend reset_buffers [$load getName]
+            } elseif {!([string match INV* $master] && [string match $stage/* [$load getName]])} {
+                continue
+            }
+            foreach output [$load getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+}
+set reset_buffers [lsort -unique $reset_buffers]
+# remove_buffers with an empty or unmatched argument would strip every buffer in the design
+set cells [get_cells -quiet $reset_buffers]
+if {![llength $reset_buffers] || [llength $cells] != [llength $reset_buffers]} {
+    error "reset tree buffers: [llength $reset_buffers] found, [llength $cells] matched"
+}
+remove_buffers $cells
+puts "reset trees: [llength $reset_buffers] synthesis buffers removed"
 
 # One tie cell for each constant input, beside it. A single tie cell drove 194 pins along the spine.
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
