@@ -167,6 +167,7 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts "hold: $mended delay cells in front of data pins"
 report_top_timing "after the repairs"
+report_check_types -max_slew -max_capacitance -violators -scenes SS > $::env(TOP_BUILD)/eco_electrical_after.rpt
 
 # Only new and resized cells move
 legalize_new $before

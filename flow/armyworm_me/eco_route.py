@@ -14,7 +14,6 @@
 # the DEF it serves), and this is the way it describes.
 
 import os
-import shutil
 import sys
 
 import odb
@@ -96,28 +95,13 @@ def hold(net):
     held[net.getName()] = (net, wire, swire)
 
 
-def release(name, keep_wire):
+def release(name):
     net, wire, swire = held.pop(name)
     if swire is not None:
         odb.dbSWire_destroy(swire)
     net.clearSpecial()
     if wire is not None:
-        if keep_wire:
-            wire.attach(net)
-        else:
-            odb.dbWire_destroy(wire)
-
-
-def marker_nets(report):
-    """Signal nets named in the router's markers (the supply nets left out)"""
-    names = set()
-    with open(report) as file:
-        for line in file:
-            if line.strip().startswith("srcs:"):
-                for source in line.split()[1:]:
-                    if source.startswith("net:") and source[4:] not in ("VDD", "VSS"):
-                        names.add(source[4:])
-    return names
+        wire.attach(net)
 
 
 def markers(report):
@@ -125,10 +109,10 @@ def markers(report):
         return sum(1 for line in file if line.startswith("violation type"))
 
 
-# Round 1 routes the touched nets with every other net held. A later round routes again the nets named in the
-# markers that are left, whether touched or held, with every other net held as routed so far, so that a marker
-# between a touched and a held net can be mended on either side. Rounds stop when no marker is left, when a round
-# leaves no fewer, or after three.
+# One round: the touched nets are routed with every other net held. A second round that freed the nets named in
+# the markers left (held ones too, on guides of their own wires) stopped at once with DRT-0218 (a guide not
+# connected to the net's pins) on 11 of them on the routed database of runs/armyworm_me_route6.rst, so the markers
+# that this round leaves stand, and are counted.
 shapes = 0
 for net in block.getNets():
     if net.isSpecial():
@@ -142,51 +126,24 @@ print(f"ECO route: {len(held)} nets held, {shapes} routed shapes made special wi
 design.evalTclString(f"set_thread_count {threads}")
 # The layers of the top's global routes (fastroute.tcl): without them the router also took M8, M9 and Pad
 design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
-
-routing = set(touched)
-previous = None
-for round_number in (1, 2, 3):
-    guide_path = os.path.join(build, f"eco_route_{round_number}.guide")
-    with open(guide_path, "w") as file:
-        for name in sorted(routing):
-            if name in guides:
-                file.write(guides[name] + "\n")
-    for name in routing:
-        net = block.findNet(name)
-        if net is not None:
-            net.clearGuides()
-    design.evalTclString(f"read_guides {guide_path}")
-    report = os.path.join(build, f"eco_drc_{round_number}.rpt")
-    print(f"ECO route: round {round_number}, {len(routing)} nets routed, {len(held)} held")
-    if os.path.exists(report):
-        os.remove(report)
-    design.evalTclString(
-        f"detailed_route -output_drc {report} -drc_report_iter_step 1 -droute_end_iter {passes} -verbose 1")
-    if not os.path.exists(report):
-        stop(f"round {round_number}: the detailed router wrote no report {report}")
-    count = markers(report)
-    print(f"ECO route: round {round_number} leaves {count} markers")
-    if count == 0 or (previous is not None and count >= previous) or round_number == 3:
-        break
-    previous = count
-    # The routed nets are held as routed, and the nets of the markers are freed and lose their wires
-    for net in block.getNets():
-        if not net.isSpecial() and net.getName() not in held:
-            hold(net)
-    routing = marker_nets(report)
-    for name in routing:
-        if name in held:
-            release(name, False)
-    routing = {name for name in routing if block.findNet(name) is not None}
-    for name in routing:
-        wire = block.findNet(name).getWire()
-        if wire is not None:
-            odb.dbWire_destroy(wire)
+guide_path = os.path.join(build, "eco_touched.guide")
+with open(guide_path, "w") as file:
+    for name in sorted(touched):
+        if name in guides:
+            file.write(guides[name] + "\n")
+design.evalTclString(f"read_guides {guide_path}")
+report = os.path.join(build, "eco_drc.rpt")
+if os.path.exists(report):
+    os.remove(report)
+design.evalTclString(
+    f"detailed_route -output_drc {report} -drc_report_iter_step 1 -droute_end_iter {passes} -verbose 1")
+if not os.path.exists(report):
+    stop(f"the detailed router wrote no report {report}")
+print(f"ECO route: {len(touched)} nets routed, {markers(report)} markers left")
 
 # Every held net gets its wire back
 for name in list(held):
-    release(name, True)
-shutil.copy(report, os.path.join(build, "eco_drc.rpt"))
+    release(name)
 
 unrouted = [name for name in touched
             if (net := block.findNet(name)) is not None and net.getWire() is None
