@@ -77,8 +77,13 @@ level and its ``+test`` name, with partition for the testbench
        leaves 19, all on M3 against the via stacks that join M2 to the M7
        straps at every rail, 12 of the 16 that touch a supply on scan enable
        nets whose enable pins sit under a stack
-       (``runs/armyworm_me_route6.rst``). The finding stays open until a
-       detailed route ends clean.
+       (``runs/armyworm_me_route6.rst``). With those stacks two cuts wide
+       and the scan enable a tree of nets of at most 24 pins, the route
+       stage of the build of ``85efae3`` ended with no marker
+       (``runs/armyworm_me_route7.rst``); the ECO round's route and LVS of
+       that layout had not been judged when that record was written. The
+       finding stays open until the final layout's detailed route ends clean
+       and LVS passes in sign-off.
    * - R2
      - Search points could fall outside the fetched window. With a 40-sample
        pan the zero vector lies at window x 72 (or -8), and its span reads

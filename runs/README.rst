@@ -368,6 +368,16 @@ so their figures are estimates.
      - 6 gcells, one track each (the global route of ``90851e1``)
      - 19 router markers after the ECO round's eight passes; DRC clean on 628 sampled windows
      - 2 LVS shorts, clock checks met, IR met (1.35% VDD, 1.45% VSS), skew through the hierarchy 125.1 ps
+   * - ``armyworm_me_route7``
+     - top
+     - rebuilt from the grid (stacks two cuts wide, scan enable tree, reset trees after placement) to the detailed
+       route (``85efae3``), then the ECO round that keeps untouched wires (``cc8b7e7``); no sign-off run
+     - -87.1 ps (the ECO round's timer after its repairs)
+     - -2,955 ps
+     - +10.7 ps SS, -9.9 ps FF (the ECO round's timer)
+     - none at either global route
+     - 0 router markers after the route stage's eight passes
+     - clk register spread 72.8 ps midway after the clock step (123.8 before); 94 detoured nets (140)
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` (the partition's run of
 ``search_partition_route5`` and the top's whole runs of ``armyworm_me_route5`` and ``armyworm_me_route6``), not by

@@ -55,6 +55,20 @@ were wrong and are corrected in the new one: the ECO round had not moved the
 top's register clocks (the two figures compared were different measures), and
 what undid its repairs was that it timed its changed nets without wires.
 
+The flow of the top changed after `e9df361`, and the layout of the new flow
+has had no sign-off run yet (runs/armyworm_me_route7.rst, commits `bcc0a05` to
+`cc8b7e7`): the grid's via stacks are two cuts wide instead of seven (the
+markers' cause), the scan enable is a tree of nets of at most 24 pins, the
+reset trees are buffered by placement, and the ECO round routes only the
+nets that it touches, in a second session from a DEF with every other net's
+wires held as they were. A build from the grid stage on has reached the
+detailed route with no router marker (19 on `e9df361`) and 94 detoured nets
+(140), and its ECO round's route of the nets that it touched leaves 15; the
+round's own timer reads setup -87.1 ps at SS and hold -9.9 ps
+at FF after its repairs, and its clock step brought the top's register clocks
+from 123.8 to 72.8 ps of spread. Every sign-off figure in this README and in
+`signoff/pending` is still that of the layout of `e9df361`.
+
 The partition's figures below come from its passing sign-off run, the top's
 from its whole run on the layout of `e9df361` (the build of `90851e1` with the
 ECO round of `e9df361`). The RTL was frozen at commit `0eb1729`;
@@ -88,7 +102,9 @@ PASS at `f139b0f`, repeated on the build of `90851e1`), a whole sign-off run of 
 project's own checks: floorplan and scan targets, scan shift, four-state
 reset, SLVT share and channel widths.
 
-What is open: the top's setup (-66.0 ps), hold at FF (-8.1 ps) and slew (33
+What is open: sign-off of the top built by the present flow (above; its
+setup at SS is -87.1 ps on the ECO round's own timer, the cost of the clock
+step's stages), and the top's setup (-66.0 ps), hold at FF (-8.1 ps) and slew (33
 pins) on the layout of `e9df361`. The ECO round's repairs met setup and left
 one hold endpoint at -7.0 ps on its own estimates, but it routes every net
 again after them, and the worst slew is at the load of a net that the router
