@@ -112,10 +112,32 @@ item of this build; its paths were not read yet.
 
 The round's detailed route on this build (``eco_route.py``, 10 threads, about 10 minutes): 1,048 nets routed,
 34,257 held with 791,595 routed shapes; 2,341, 402, 259, 60, 44, 41, 41 and 15 violations over its eight passes, so
-15 router markers stand in the ECO database. The final stage and the views were then built from it.
+15 router markers stand in the ECO database, all shorts between two signal nets, 14 on M2 and 1 on M3, none
+against a supply (``eco_drc.rpt``); each pairs a touched net with a neighbour, and fixing them needs the router to
+move a held net too, which the second round could not do. The final stage and the views were then built from it.
+
+Sign-off of the timing, layout and LVS groups
+---------------------------------------------
+
+``signoff run --only routing,lvs,slack,clocks,electrical,placement,grid`` on the final database of this build
+(``cc8b7e7``; 26 minutes on 8 jobs), verdict FAIL (clocks) with routing, lvs, slack and electrical open:
+
+* slack: setup -6.1 ps at SS (m_axi_rdata[248] into u_fetch/r_data[248], 2 endpoints; -66.0 ps on ``e9df361``),
+  hold -7.3 ps at SS (1 endpoint) and -14.1 ps at FF (src_sof into u_dispatcher/port_beat[1], 15 endpoints). The
+  ECO round's own timer had read -87.1 ps of setup; sign-off's extraction of the kept wires reads far better.
+* electrical: slew over the limit on 10 pins at SS (33 on ``e9df361``), worst wire9917/A at 484.4 ps; capacitance
+  met; 37 ports meet logic with no buffer between them (a new miss, whose cause was not looked for).
+* clocks: clock slew 60.5 ps at TT on 6 of 6,391 register clock pins, against 60 ps; the port-register skew passes.
+* lvs: 16 shorts between signal nets at the round's markers, and 7 wires or vias of the database missing from the GDS.
+* routing: 25,297 rule violations. 20,344 are Min Area on M2 at stacked VIA12 and VIA23 of nets that the round
+  kept (``affine[0]`` first), and 4,895 corner spacing on M2 to M7; the route stage before the round had none in its
+  router's check, and the ``e9df361`` layout had 16 in this check. A kept net's shapes are the same in the route
+  stage's database and the round's (``affine[0]``: the same 13 shapes), but its wire length reads 4,566 against
+  4,571 dbu, so the second session's DEF read and the wires' detach and attach are the suspects. Not resolved.
+* placement and grid pass.
 
 Not done
 --------
 
-No whole sign-off run of this layout was made. The skew check, the flat timing and the drop of the new grid have not
-been run on it, and its setup paths at SS were not read.
+No whole sign-off run of this layout was made (DRC, IR, power and the project groups were left out). The skew check
+and the flat timing have not been run on it.

@@ -66,8 +66,15 @@ detailed route with no router marker (19 on `e9df361`) and 94 detoured nets
 (140), and its ECO round's route of the nets that it touched leaves 15; the
 round's own timer reads setup -87.1 ps at SS and hold -9.9 ps
 at FF after its repairs, and its clock step brought the top's register clocks
-from 123.8 to 72.8 ps of spread. Every sign-off figure in this README and in
-`signoff/pending` is still that of the layout of `e9df361`.
+from 123.8 to 72.8 ps of spread. A sign-off run of the timing, layout and LVS
+groups on that layout (`cc8b7e7`) reads setup -6.1 ps at SS, hold -14.1 ps
+at FF, slew over on 10 pins, clock slew 60.5 ps at TT against 60 ps, 16 LVS
+shorts, and 25,297 rule violations in its routing check, most of them Min
+Area on M2 at the via stacks of nets that the ECO round kept: the new ECO's
+second session breaks kept wires, and that is not resolved. The rows of
+`signoff/pending` for the top's slack, electrical, clocks, LVS and routing
+give that run; the other figures in this README are still those of the
+layout of `e9df361`.
 
 The partition's figures below come from its passing sign-off run, the top's
 from its whole run on the layout of `e9df361` (the build of `90851e1` with the
