@@ -1,4 +1,5 @@
-# The project's own checks of the built levels: SLVT share, top channels, flat timing and core clock skew.
+# The project's own checks of the built levels: SLVT share, top channels, flat timing, core clock skew and the
+# IR drop in each partition instance.
 # They read what the flow has built and start no stage, so a database, netlist or SPEF that is missing fails them.
 
 CHECKS := build/checks
@@ -59,3 +60,17 @@ check-skew:
 	@grep -A 9 "^clk arrivals" $(CHECKS)/skew/skew.log || true
 	@grep -E "^(ESTIMATE|pass|FAIL|CLOCK SKEW)" $(CHECKS)/skew/skew.log || tail -20 $(CHECKS)/skew/skew.log
 	@grep -q "^CLOCK SKEW CHECK PASS" $(CHECKS)/skew/skew.log
+
+# IR drop in each partition instance: the top's drop at its supply pins plus the partition's own, from the two
+# levels' sign-off runs
+INSTANCE_IR_TOP_RUN ?= build/signoff/armyworm_me
+INSTANCE_IR_PARTITION_RUN ?= build/signoff/search_partition
+
+.PHONY: check-instance-ir
+check-instance-ir:
+	@mkdir -p $(CHECKS)
+	@test -n "$(CHECK_TOP_DB)" || { echo "INSTANCE IR CHECK FAIL: the top has no database"; exit 1; }
+	openroad -python -exit scripts/check_instance_ir.py $(CHECK_TOP_DB) $(INSTANCE_IR_TOP_RUN) \
+	  $(INSTANCE_IR_PARTITION_RUN) > $(CHECKS)/instance_ir.log 2>&1 || true
+	@grep -E "^(top|partition|supply|note|pass|FAIL|INSTANCE IR)" $(CHECKS)/instance_ir.log || tail -20 $(CHECKS)/instance_ir.log
+	@grep -q "^INSTANCE IR CHECK PASS" $(CHECKS)/instance_ir.log

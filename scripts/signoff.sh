@@ -19,6 +19,7 @@ step slvt make --no-print-directory check-slvt
 step channels make --no-print-directory check-channels
 step flat_timing make --no-print-directory check-flat-timing
 step skew make --no-print-directory check-skew
+step instance_ir make --no-print-directory check-instance-ir
 step handoff make --no-print-directory handoff
 
 finish

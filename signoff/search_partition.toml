@@ -1,5 +1,6 @@
 # Search partition sign-off
-include = "signoff/search_partition.limits.toml"
+# The IR feed points are written by scripts/partition_sources.py from the top's routed database
+include = ["signoff/search_partition.limits.toml", "signoff/search_partition_sources.toml"]
 design = "designs/search_partition.json"
 
 [files]

@@ -38,6 +38,17 @@ add_pdn_stripe -grid top -layer M7 -width $strap -spacing [expr {$pair_pitch / 2
 add_pdn_stripe -grid top -layer M7 -width $strap -spacing [expr {$pair_pitch / 2 - $strap}] -pitch $pair_pitch \
     -offset [expr {$half_width + 1.5}] -number_of_straps [expr {$pairs + 1}]
 
+# Outer edges of both columns
+# The patterns from the port edges left the last VDD strap 15.2 um (west column) and 10.7 um (east column) in from
+# the columns' outer edges, so the partitions' M6 straps there were fed from one side only. Fed at those vias alone,
+# the partition read 0.710% of VDD drop against its 0.4% beside its west window SRAMs. One more pair stands at each
+# outer edge, over the partitions' M6 pins, which begin 1.08 um in. In the west column, the new VDD strap stands
+# 5 um in, since with it at 1.6 um the drop beside the window SRAMs (9.4 um in) was still 0.3997%.
+add_pdn_stripe -grid top -layer M7 -width $strap -spacing 0.6 -pitch $pair_pitch -offset 5.0 -number_of_straps 1 \
+    -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width $strap -spacing 0.6 -pitch $pair_pitch \
+    -offset [expr {$half_width + $partition_width - 4.0}] -number_of_straps 1 -nets {VDD VSS}
+
 # M7 in the spine
 # One pair feeds the spine's rows and leaves most of its M3, M5 and M7 tracks to the buses. At 0.16 um the pair read
 # 2.45% of VDD drop beside the densest stretch of the spine (runs/armyworm_me_route3.rst); at 0.288 um it takes about

@@ -188,57 +188,37 @@ foreach inst [concat $pin_stage $stage_registers $kept] {
     $inst setPlacementStatus PLACED
 }
 
-# Synthesis buffers out of the reset trees. Synthesis splits a reset register's fanout without knowing where the
-# loads will stand: in the layout of runs/armyworm_me_route6.rst the dispatcher's source reset ran from its register
-# at y 158 um through a synthesis buffer at y 14 um, by the source pins, and back up to loads at y 180 um, and the
-# worst setup path (-66.0 ps) ran along it. After global placement, the buffers behind each local reset register
-# (reset_stage, through its output inverter) go, and repair_design buffers those nets by placement below. Removed
-# before global placement, the placement changed as a whole: with every synthesis buffer removed (2,367), and again
-# with only the 14 of the reset trees, the placer pulled the register file and the predictor down the spine (their
-# cells there rose from 224 to over 2,300 between y 120 and 240 um), and with all removed the first global route
-# overflowed in 3,107 gcells there. Both placements ended in the placer's divergence guard (GPL-0324).
-set reset_buffers {}
-foreach inst [$block getInsts] {
-    if {![regexp {(^|/)u_[a-z_]*reset/delayed_rst_n} [$inst getName]] || ![[$inst getMaster] isSequential]} {
-        continue
-    }
-    set stage [file dirname [$inst getName]]
-    set nets {}
-    foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-            lappend nets [$pin getNet]
+# Synthesis buffers out. Synthesis splits a net's fanout without knowing where the loads will stand: in the layout
+# of runs/armyworm_me_route6.rst the dispatcher's source reset ran from its register at y 158 um through a synthesis
+# buffer at y 14 um, by the source pins, and back up to loads at y 180 um, and the worst setup path (-66.0 ps) ran
+# along it. After global placement every buffer goes (the synthesis buffers and the port buffers above), the port
+# buffers are put back, and repair_design buffers the nets by placement below. The flow of cc8b7e7 meant to remove
+# only the 14 buffers of the local reset trees, but handed remove_buffers its list as one argument, which matched no
+# instance (STA-0349), and so removed all 2,995 buffers (RSZ-0026) and left 37 ports without a port buffer; its
+# layout (runs/armyworm_me_route7.rst) reached -6.1 ps of setup at SS and a route stage with no marker, and this
+# stage now does the same on purpose and buffers the ports again. Removed before global placement, the placement
+# changed as a whole: with every synthesis buffer removed (2,367), and again with only the 14 of the reset trees,
+# the placer pulled the register file and the predictor down the spine (their cells there rose from 224 to over
+# 2,300 between y 120 and 240 um), and with all removed the first global route overflowed in 3,107 gcells there.
+# Both placements ended in the placer's divergence guard (GPL-0324).
+proc buffer_count {block} {
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE" && [string match BUF* [[$inst getMaster] getName]]} {
+            incr count
         }
     }
-    while {[llength $nets]} {
-        set net [lindex $nets end]
-        set nets [lrange $nets 0 end-1]
-        foreach pin [$net getITerms] {
-            set load [$pin getInst]
-            set master [[$load getMaster] getName]
-            if {![$pin isInputSignal]} {
-                continue
-            }
-            if {[string match BUF* $master]} {
-                lappend reset_buffers [$load getName]
-            } elseif {!([string match INV* $master] && [string match $stage/* [$load getName]])} {
-                continue
-            }
-            foreach output [$load getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
-                }
-            }
-        }
-    }
+    return $count
 }
-set reset_buffers [lsort -unique $reset_buffers]
-# remove_buffers with an empty or unmatched argument would strip every buffer in the design
-set cells [get_cells -quiet $reset_buffers]
-if {![llength $reset_buffers] || [llength $cells] != [llength $reset_buffers]} {
-    error "reset tree buffers: [llength $reset_buffers] found, [llength $cells] matched"
+set buffers_before [buffer_count $block]
+remove_buffers
+set buffers_left [buffer_count $block]
+if {$buffers_left == $buffers_before} {
+    error "remove_buffers removed none of $buffers_before buffers"
 }
-remove_buffers $cells
-puts "reset trees: [llength $reset_buffers] synthesis buffers removed"
+buffer_ports
+puts "synthesis and port buffers: [expr {$buffers_before - $buffers_left}] of $buffers_before removed,\
+    [expr {[buffer_count $block] - $buffers_left}] port buffers put back"
 
 # One tie cell for each constant input, beside it. A single tie cell drove 194 pins along the spine.
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
