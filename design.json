@@ -58,6 +58,7 @@
       "tb/top_result_checker.sv",
       "tb/top_request_checker.sv",
       "tb/top_handshake_monitor.sv",
+      "tb/top_scan_monitor.sv",
       "tb/top_watchdog.sv",
       "tb/armyworm_me_tb.sv"
     ],

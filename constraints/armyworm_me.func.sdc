@@ -18,10 +18,12 @@ set_clock_uncertainty -hold 8 [get_clocks {clk axil_clk}]
 # Sign-off holds scan_en and test_mode low, as in operation. The flow leaves both free, so that the shift paths
 # through the scan muxes are timed and get their hold repair in the same run.
 if {[info exists ::SIGNOFF_MODE]} {
+    # The top bench asserts both low at every clk edge (top_scan_monitor.test_controls_low).
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } else {
     # Both pins are static while the clocks run, so the flow gives paths that start at them no cycle to meet.
+    # The top bench fails on any edge of either pin after reset (top_scan_monitor.test_controls_static).
     set_false_path -from [get_ports {scan_en test_mode}]
 }
 
@@ -80,6 +82,9 @@ set_output_delay {*}$registers -min 0 $register_outputs
 # Data moves between the scan ports and the chains only while shifting at 100 MHz. The partition's Liberty model
 # times its scan pins whatever scan_en is, so these paths get five periods of their capture clock here, 4.2 ns on
 # clk and 8.4 ns on axil_clk, both within the 10 ns shift period, with hold kept at the launching edge.
+# In functional runs top_scan_monitor.scan_in_static fails on any scan_in edge while scan_en is low. While
+# shifting, scan_shift_tb.scan_in_setup and scan_shift_tb.scan_out_strobe hold scan_in steady for those five
+# periods before each shift edge and read scan_out no earlier than five periods after it.
 set scan_ports [get_ports {scan_in[*] scan_out[*]}]
 set_multicycle_path -setup 5 -through $scan_ports
 # Hold at the launching edge

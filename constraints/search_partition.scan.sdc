@@ -16,6 +16,9 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # scan_en changes only between shift and capture edges, which come at the
 # 10 ns shift clock, so the flow gives its paths eleven core cycles (9.26 ns).
 # Sign-off holds scan_en constant in every mode and needs no such exception.
+# search_partition_tb.scan_enable_static fails on any scan_en edge in a
+# functional run, and scan_shift_tb.scan_enable_setup on a change less than
+# eleven core periods before a shift edge.
 if {![info exists ::SIGNOFF_MODE]} {
   set_multicycle_path -setup 11 -from [get_ports scan_en]
   set_multicycle_path -hold 10 -from [get_ports scan_en]

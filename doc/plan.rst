@@ -683,16 +683,21 @@ stands in ``signoff/pending`` with its figure.
 The partition bench has a known weakness. Its mutants check passes, but two
 of its mutants survive, ``u_sequencer.generate_toggle`` stuck at 1 and inverted
 (``rtl/search_sequencer.sv``), in ``signoff run signoff/search_partition.toml
---only bench,mutants`` at commit ``6a97241`` as in the partition's earlier
-whole sign-off runs. Both change only which reference the generator serves
-first when both need a group at once, as at the start of a search. Every
-result word stays the same, because a reference's result depends on its own
-groups alone (*Search program*, section Pipeline and interleave), and only the
-end of some searches moves. On copies of the RTL with each mutant applied, the
-first moves one block of the ``edges`` run by 10 cycles, and the second moves
-blocks of the ``edges`` and ``source_stall`` runs by 10 to 30 cycles. That
-section leaves the order free, and a bench may not reach inside the design,
-so no check of specified behaviour can catch them. They are left as survivors.
+--only bench,mutants`` with the bench's search-length check, as they did
+without it at commit ``6a97241``. Both change only which reference the
+generator serves first when both need a group at once, which happens only at
+the start of a search. Every result word stays the same, because a
+reference's result depends on its own groups alone (*Search program*, section
+Pipeline and interleave), and only the end of some searches moves. The bench
+times every search of its ``normal``, ``edges``, ``source_stall`` and
+``virus`` runs, from the swap to its first result word, against the span of
+window reads that those rules give for the model's stages, once with each
+reference first, and every block of the design takes 14 cycles over one of
+its two spans. On copies of the RTL with each mutant applied, the moved
+searches (blocks 9, 11 and 14 of ``edges`` and block 5 of ``source_stall``,
+by 10 cycles each) fall exactly on the other span. That section leaves the
+first reference free, and a bench may not reach inside the design, so no
+check of specified behaviour can catch them. They are left as survivors.
 
 The top bench had four survivors in the top's first whole sign-off run
 (``runs/armyworm_me_route2.rst``). The ``search_time`` run kills one of them,

@@ -369,6 +369,11 @@ def write_run(directory, name, blocks):
     with open(os.path.join(directory, name + "_result.hex"), "w") as handle:
         handle.write(HEADER)
         handle.writelines("%024x\n" % word for word in words)
+    with open(os.path.join(directory, name + "_spans.hex"), "w") as handle:
+        handle.write(HEADER)
+        for block in blocks:
+            stages = [result.stages for result in block.outcome.references]
+            handle.write("%04x%04x\n" % (search.read_span(stages, 0), search.read_span(stages, 1)))
     with open(os.path.join(directory, name + "_blocks.hex"), "w") as handle:
         handle.write(HEADER)
         handle.write("%x\n" % len(blocks))

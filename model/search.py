@@ -235,6 +235,7 @@ class ReferenceResult:
     best_distance: int
     raster: bool
     rounds: int
+    stages: list
 
 
 class _Search:
@@ -278,6 +279,7 @@ def search_reference(window, samples, block_x, block_y, wx, wy, px, py, lam,
     start_y = clamp(16 * block_y + py - wy, 0, RANGE_Y)
     search.point(start_x, start_y)
     search.point(16 * block_x - wx, 16 * block_y - wy)
+    stage_ends = [len(search.groups)]
 
     # Expansion
     _, centre_x, centre_y = search.best
@@ -286,6 +288,7 @@ def search_reference(window, samples, block_x, block_y, wx, wy, px, py, lam,
         for dx, dy in offsets:
             if search.point(centre_x + dx, centre_y + dy):
                 best_distance = distance
+    stage_ends.append(len(search.groups))
 
     # Raster
     raster = best_distance >= 8
@@ -293,6 +296,7 @@ def search_reference(window, samples, block_x, block_y, wx, wy, px, py, lam,
         for y in range(0, RANGE_Y + 1, 4):
             for x0 in raster_columns(candidates):
                 search.group(x0, y)
+        stage_ends.append(len(search.groups))
 
     # Refinement
     half = candidates // 2
@@ -305,6 +309,7 @@ def search_reference(window, samples, block_x, block_y, wx, wy, px, py, lam,
         for dx, dy in offsets:
             if search.point(centre_x + dx, centre_y + dy):
                 moved = True
+        stage_ends.append(len(search.groups))
         if not moved:
             break
 
@@ -320,7 +325,50 @@ def search_reference(window, samples, block_x, block_y, wx, wy, px, py, lam,
         best_distance=best_distance,
         raster=raster,
         rounds=rounds,
+        stages=[end - begin for begin, end in zip([0] + stage_ends[:-1], stage_ends)],
     )
+
+
+# Read schedule
+
+
+LOOP_CYCLES = 11
+
+
+def read_span(stages, first):
+    """Cycles from the first window read of a search to its last.
+
+    stages holds the group counts of each reference's stages, and first is
+    the reference read first. A group reads 16 rows on consecutive cycles.
+    The groups of one stage follow each other without a wait, and the first
+    group of the next stage is read LOOP_CYCLES after the last row of the
+    stage before. While both references have a group ready they alternate,
+    and the port waits only when neither has one.
+    """
+    remaining = [[count for count in stages[ref] if count > 0] for ref in range(2)]
+    ready = [0, 0]
+    free = 0
+    last = None
+    end = 0
+    while remaining[0] or remaining[1]:
+        waiting = [ref for ref in range(2) if remaining[ref]]
+        cycle = max(free, min(ready[ref] for ref in waiting))
+        candidates = [ref for ref in waiting if ready[ref] <= cycle]
+        if len(candidates) == 2:
+            ref = first if last is None else 1 - last
+        else:
+            ref = candidates[0]
+
+        end = cycle + 15
+        free = cycle + 16
+        last = ref
+        remaining[ref][0] -= 1
+        if remaining[ref][0] == 0:
+            remaining[ref].pop(0)
+            ready[ref] = end + LOOP_CYCLES
+        else:
+            ready[ref] = free
+    return end + 1
 
 
 @dataclass

@@ -261,3 +261,13 @@ def test_block_words():
     assert word.cost == 4 * (bits(6) + bits(8))
     assert result.groups[0][0] == 0
     assert result.groups[-1][0] == 1
+
+
+def test_read_span():
+    # One reference waits out the loop between its two stages
+    assert search.read_span([[1, 1], []], 0) == 16 + 10 + 16
+    # With both, the other reference's group covers the loop
+    assert search.read_span([[1, 1], [1, 1]], 0) == 4 * 16
+    # Reference 1 first leaves nothing to cover reference 0's loop
+    assert search.read_span([[1, 1], [1]], 0) == 3 * 16
+    assert search.read_span([[1, 1], [1]], 1) == 16 + 16 + 10 + 16

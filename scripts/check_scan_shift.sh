@@ -27,14 +27,17 @@ for chain in $(seq 0 $((chains - 1))); do
   plusargs="$plusargs +len$chain=$length"
 done
 
+# The top's chain 34 shifts on axil_clk
 extra=""
+register_chain=""
 if [ "$level" = "armyworm_me" ]; then
   extra=".axil_clk(clk),"
+  register_chain="-DSCAN_REGISTER_CHAIN=34"
 fi
 
 stdcells=$(ls $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 iverilog -g2012 -o "$out/sim" -s scan_shift_tb \
-  -DSCAN_TOP="$level" -DSCAN_CHAINS="$chains" -DSCAN_EXTRA_PORTS="$extra" \
+  -DSCAN_TOP="$level" -DSCAN_CHAINS="$chains" -DSCAN_EXTRA_PORTS="$extra" $register_chain \
   $stdcells tb/models/fakeram_256x64.v tb/models/fakeram7_64x256.v \
   "$out/netlist.v" tb/scan_shift_tb.sv > "$out/compile.log" 2>&1 || {
   tail -20 "$out/compile.log"

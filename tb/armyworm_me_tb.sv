@@ -258,6 +258,14 @@ module armyworm_me_tb;
     .outstanding    (outstanding)
   );
 
+  top_scan_monitor u_scan_monitor (
+    .clk       (clk),
+    .enable    (checks_on),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in)
+  );
+
   assign activity = (src_valid && src_ready)
                  || (res_valid && res_ready)
                  || (m_axi_arvalid && m_axi_arready)

@@ -7,8 +7,21 @@
 module scan_shift_tb;
 
   localparam int CHAINS = `SCAN_CHAINS;
+`ifdef SCAN_REGISTER_CHAIN
+  localparam int REGISTER_CHAIN = `SCAN_REGISTER_CHAIN;
+`else
+  localparam int REGISTER_CHAIN = -1;
+`endif
+
+  // Functional periods (ns) that the multicycle exceptions count in
+  localparam real CORE_PERIOD = 0.8417;
+  localparam real REGISTER_PERIOD = 1.6834;
+  localparam real SHIFT_PERIOD = 10.0;
+  localparam real STROBE = 9.0;
 
   logic clk = 1'b0;
+  logic scan_en = 1'b1;
+  logic test_mode = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
@@ -18,20 +31,84 @@ module scan_shift_tb;
   int checked;
   logic [CHAINS-1:0] applied [0:4095];
   logic [CHAINS-1:0] word;
+  logic [CHAINS-1:0] applied_last = '0;
   logic expected;
   int value;
 
   `SCAN_TOP dut (
     .clk       (clk),
     `SCAN_EXTRA_PORTS
-    .scan_en   (1'b1),
-    .test_mode (1'b1),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
     .scan_in   (scan_in),
     .scan_out  (scan_out)
   );
 
-  // Shift clock, 10 ns
-  always #5 clk = ~clk;
+  // Shift clock, 10 ns, first rising edge a period after the pins are set
+  initial begin
+    #(SHIFT_PERIOD);
+    forever begin
+      #(SHIFT_PERIOD / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Spacing of the scan pins from the shift edges
+  real last_edge = -1.0e6;
+  real enable_change = -1.0e6;
+  real input_change [CHAINS];
+  int  spacing_errors = 0;
+
+  initial begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      input_change[chain] = -1.0e6;
+    end
+  end
+
+  function automatic real capture_period(input int chain);
+    return chain == REGISTER_CHAIN ? REGISTER_PERIOD : CORE_PERIOD;
+  endfunction
+
+  always @(scan_en) begin
+    enable_change = $realtime;
+  end
+
+  always @(test_mode) begin
+    test_mode_static: assert (last_edge < 0.0)
+      else begin
+        spacing_errors++;
+        $display("SCAN SHIFT FAIL: test_mode changed at %0.3f ns while the clock runs", $realtime);
+      end
+  end
+
+  always @(scan_in) begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (scan_in[chain] !== applied_last[chain]) begin
+        input_change[chain] = $realtime;
+      end
+    end
+    applied_last = scan_in;
+  end
+
+  // A scan_en change reaches the flops within eleven core periods, and a
+  // scan_in change within five periods of its chain's clock
+  always @(posedge clk) begin
+    scan_enable_setup: assert ($realtime - enable_change >= 11.0 * CORE_PERIOD)
+      else begin
+        spacing_errors++;
+        $display("SCAN SHIFT FAIL: scan_en changed %0.3f ns before the shift edge at %0.3f ns",
+                 $realtime - enable_change, $realtime);
+      end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      scan_in_setup: assert ($realtime - input_change[chain] >= 5.0 * capture_period(chain))
+        else begin
+          spacing_errors++;
+          $display("SCAN SHIFT FAIL: scan_in[%0d] changed %0.3f ns before the shift edge at %0.3f ns",
+                   chain, $realtime - input_change[chain], $realtime);
+        end
+    end
+    last_edge = $realtime;
+  end
 
   initial begin
     longest = 0;
@@ -48,11 +125,26 @@ module scan_shift_tb;
       end
     end
 
+    // New data 1 ns after each shift edge, scan_out read 1 ns before the next
+    scan_in = CHAINS'($urandom) ^ (CHAINS'($urandom) << 16);
+    applied[1] = scan_in;
     for (int edge_index = 1; edge_index <= longest + 64; edge_index++) begin
-      scan_in = CHAINS'($urandom) ^ (CHAINS'($urandom) << 16);
-      applied[edge_index] = scan_in;
       @(posedge clk);
       #1;
+      scan_in = CHAINS'($urandom) ^ (CHAINS'($urandom) << 16);
+      applied[edge_index + 1] = scan_in;
+      #(STROBE - 1.0);
+
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_out_strobe: assert ($realtime - last_edge >= 5.0 * capture_period(chain)
+                                 && $realtime - last_edge < SHIFT_PERIOD)
+          else begin
+            spacing_errors++;
+            $display("SCAN SHIFT FAIL: scan_out[%0d] read %0.3f ns after the shift edge", chain,
+                     $realtime - last_edge);
+          end
+      end
+
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (edge_index >= length[chain]) begin
           word = applied[edge_index - length[chain] + 1];
@@ -68,10 +160,10 @@ module scan_shift_tb;
       end
     end
 
-    if (errors == 0 && checked > 0) begin
+    if (errors == 0 && checked > 0 && spacing_errors == 0) begin
       $display("SCAN SHIFT PASS: %0d chains, %0d bits checked", CHAINS, checked);
     end else begin
-      $display("SCAN SHIFT FAIL: %0d of %0d bits wrong", errors, checked);
+      $display("SCAN SHIFT FAIL: %0d of %0d bits wrong, %0d spacing errors", errors, checked, spacing_errors);
     end
     $finish;
   end

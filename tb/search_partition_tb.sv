@@ -37,6 +37,9 @@ module search_partition_tb;
   logic         res_valid;
   logic         res_ready = 1'b0;
   logic [95:0]  res_data;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [3:0]   scan_in = 4'd0;
   logic [3:0]   scan_out;
 
   search_partition dut (
@@ -53,9 +56,9 @@ module search_partition_tb;
     .res_valid  (res_valid),
     .res_ready  (res_ready),
     .res_data   (res_data),
-    .scan_en    (1'b0),
-    .test_mode  (1'b0),
-    .scan_in    (4'd0),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
 
@@ -65,6 +68,7 @@ module search_partition_tb;
   logic [127:0] source_rows [0:MAX_BLOCKS*16-1];
   logic [95:0]  result_words [0:MAX_BLOCKS*2-1];
   logic [31:0]  block_count_file [0:0];
+  logic [31:0]  read_spans [0:MAX_BLOCKS-1];
   int block_count = 0;
 
   // Run settings
@@ -292,6 +296,84 @@ module search_partition_tb;
     end
   end
 
+  // Search length against the read schedule
+  // A search runs from the swap, where fill_free rises, to its first result
+  // word. The generator gives the span of its window reads under the
+  // interleave rules twice, once with each reference first, because the
+  // rules leave that choice free. Every block must take the same number of
+  // cycles over one of its two spans. Runs with a stalled result port or a
+  // reset are left out, since a search there may wait for the output buffer.
+  bit length_checks = 1'b0;
+  int swaps = 0;
+  int swap_cycle [MAX_BLOCKS];
+  int lengths_checked = 0;
+  int overhead [2];
+  bit overhead_valid [2];
+  logic res_valid_seen = 1'b0;
+
+  always @(posedge clk) begin
+    int length;
+    int block;
+    int span [2];
+    bit matched [2];
+
+    if (length_checks && rst_n) begin
+      if (fill_free === 1'b1 && !fill_free_seen && descriptors > swaps && swaps < MAX_BLOCKS) begin
+        swap_cycle[swaps] <= cycle;
+        swaps <= swaps + 1;
+      end
+
+      if (res_valid === 1'b1 && !res_valid_seen && result_next % 2 == 0 && result_next / 2 < swaps) begin
+        block = result_next / 2;
+        length = cycle - swap_cycle[block];
+        span[0] = int'(read_spans[block][31:16]);
+        span[1] = int'(read_spans[block][15:0]);
+        if (lengths_checked == 0) begin
+          for (int i = 0; i < 2; i++) begin
+            overhead[i] = length - span[i];
+            overhead_valid[i] = 1'b1;
+          end
+        end else begin
+          for (int i = 0; i < 2; i++) begin
+            matched[i] = overhead_valid[i] && (overhead[i] == length - span[0] || overhead[i] == length - span[1]);
+          end
+          search_length: assert (matched[0] || matched[1])
+            else fail($sformatf("block %0d searched in %0d cycles, for reads of %0d or %0d, %0d or %0d more in earlier blocks",
+                                block, length, span[0], span[1], overhead[0], overhead[1]));
+          for (int i = 0; i < 2; i++) begin
+            overhead_valid[i] = matched[i];
+          end
+        end
+        lengths_checked <= lengths_checked + 1;
+      end
+    end
+    res_valid_seen <= res_valid === 1'b1;
+  end
+
+  // Scan ports held in functional mode
+  // These react to the edge itself, so a pulse between clock edges is caught too.
+  always @(scan_en) begin
+    scan_enable_static: assert (!reset_applied)
+      else fail($sformatf("scan_en changed to %b at %0.3f ns while the clock runs", scan_en, $realtime));
+  end
+
+  always @(test_mode) begin
+    test_mode_static: assert (!reset_applied)
+      else fail($sformatf("test_mode changed to %b at %0.3f ns while the clock runs", test_mode, $realtime));
+  end
+
+  always @(scan_in) begin
+    scan_in_static: assert (!reset_applied || scan_en === 1'b1)
+      else fail($sformatf("scan_in changed to %h at %0.3f ns with scan_en low", scan_in, $realtime));
+  end
+
+  always @(posedge clk) begin
+    if (reset_applied) begin
+      scan_controls_low: assert (scan_en === 1'b0 && test_mode === 1'b0)
+        else fail($sformatf("cycle %0d: scan_en %b test_mode %b in a functional run", cycle, scan_en, test_mode));
+    end
+  end
+
   // Watchdog
   always @(posedge clk) begin
     if (result_next < result_end && cycle - last_progress > WATCHDOG_CYCLES) begin
@@ -319,6 +401,7 @@ module search_partition_tb;
     $readmemh({prefix, "_fill.hex"}, fill_lines, 0, block_count * FILL_LINES - 1);
     $readmemh({prefix, "_source.hex"}, source_rows, 0, block_count * 16 - 1);
     $readmemh({prefix, "_result.hex"}, result_words, 0, block_count * 2 - 1);
+    $readmemh({prefix, "_spans.hex"}, read_spans, 0, block_count - 1);
   endtask
 
   task automatic apply_reset(input int cycles);
@@ -489,6 +572,8 @@ module search_partition_tb;
     rst_n = 1'b1;
     step(4);
 
+    length_checks = test_name == "normal" || test_name == "edges" || test_name == "source_stall"
+                    || test_name == "virus";
     if (test_name == "normal" || test_name == "edges") begin
       run_all();
     end else if (test_name == "backpressure") begin
@@ -509,6 +594,17 @@ module search_partition_tb;
     step(200);
     if (res_valid !== 1'b0) begin
       fail("result offered after the last expected word");
+    end
+
+    if (length_checks) begin
+      for (int i = 0; i < 2; i++) begin
+        if (overhead_valid[i] && !(i == 1 && overhead_valid[0] && overhead[0] == overhead[1])) begin
+          $display("search lengths: %0d blocks, each %0d cycles over its reads", lengths_checked, overhead[i]);
+        end
+      end
+      if (lengths_checked != block_count) begin
+        fail($sformatf("%0d of %0d search lengths measured", lengths_checked, block_count));
+      end
     end
 
     if (errors == 0) begin
