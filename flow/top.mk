@@ -204,16 +204,22 @@ handoff: top-abstract partition-abstract
 
 # ECO round on the routed database with extracted wires (flow/armyworm_me/eco.tcl), which the final stage takes
 .PHONY: top-eco
-# Two sessions: the repairs and the global route of the nets that they touch (eco.tcl), then the detailed route of
-# those nets alone from a DEF, every other net's wires kept (eco_route.py)
-TOP_ECO_INPUTS := $(TOP_BUILD)/route.stamp flow/armyworm_me/eco.tcl flow/armyworm_me/clock_eco.tcl flow/armyworm_me/repair.tcl \
-	flow/armyworm_me/fastroute.tcl flow/armyworm_me/eco_route.py \
-	flow/armyworm_me/load.tcl flow/common/finish.tcl $(TOP_SDC)
+# Three sessions: the routed database's extraction (eco_extract.tcl), the repairs and the global route of the nets
+# that they touch (eco.tcl), then the detailed route of those nets alone from a DEF, every other net's wires kept
+# (eco_route.py)
+# The ECO route's last iteration is its own: with 7, the round of cc8b7e7 left 15 markers (2,341, 402, 259, 60, 44, 41,
+# 41, 15 after its eight passes), each pass taking about a minute on the 1,048 touched nets
+TOP_ECO_DROUTE_PASSES ?= 23
+TOP_ECO_SETTINGS := --setting "$(TOP_DONT_USE)" --setting "passes $(TOP_ECO_DROUTE_PASSES) threads $(TOP_DROUTE_THREADS)"
+TOP_ECO_INPUTS := $(TOP_BUILD)/route.stamp flow/armyworm_me/eco_extract.tcl flow/armyworm_me/eco.tcl \
+	flow/armyworm_me/clock_eco.tcl flow/armyworm_me/repair.tcl flow/armyworm_me/fastroute.tcl flow/armyworm_me/eco_route.py \
+	scripts/kept_wires.py flow/armyworm_me/load.tcl flow/common/finish.tcl $(TOP_SDC)
 top-eco: top-route
-	@$(TOP_REDO) check $(TOP_BUILD)/eco.stamp --output $(TOP_BUILD)/eco.odb $(TOP_DROUTE_SETTINGS) $(TOP_ECO_INPUTS) || { \
+	@$(TOP_REDO) check $(TOP_BUILD)/eco.stamp --output $(TOP_BUILD)/eco.odb $(TOP_ECO_SETTINGS) $(TOP_ECO_INPUTS) || { \
 	  rm -f $(TOP_BUILD)/eco.odb && \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/eco_extract.log flow/armyworm_me/eco_extract.tcl && \
 	  TOP_DROUTE_PASSES=$(TOP_DROUTE_PASSES) $(subst -threads $(TOP_THREADS),-threads $(TOP_DROUTE_THREADS),$(TOP_OPENROAD)) \
 	    -log $(TOP_BUILD)/eco.log flow/armyworm_me/eco.tcl && \
-	  TOP_DROUTE_PASSES=$(TOP_DROUTE_PASSES) TOP_DROUTE_THREADS=$(TOP_DROUTE_THREADS) $(subst -no_init,-python -no_init,$(subst -threads $(TOP_THREADS),-threads $(TOP_DROUTE_THREADS),$(TOP_OPENROAD))) \
+	  TOP_DROUTE_PASSES=$(TOP_ECO_DROUTE_PASSES) TOP_DROUTE_THREADS=$(TOP_DROUTE_THREADS) $(subst -no_init,-python -no_init,$(subst -threads $(TOP_THREADS),-threads $(TOP_DROUTE_THREADS),$(TOP_OPENROAD))) \
 	    -log $(TOP_BUILD)/eco_route.log flow/armyworm_me/eco_route.py && \
-	  $(TOP_REDO) write $(TOP_BUILD)/eco.stamp $(TOP_DROUTE_SETTINGS) $(TOP_ECO_INPUTS); }
+	  $(TOP_REDO) write $(TOP_BUILD)/eco.stamp $(TOP_ECO_SETTINGS) $(TOP_ECO_INPUTS); }

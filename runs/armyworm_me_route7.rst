@@ -66,8 +66,8 @@ criterion gave the first and the last only.
 
 With that list right, the detailed router on the round's own database still did not serve. One run stopped with a
 segmentation fault while it built its guide query; another counted 873,252 violations a fifth of the way through its
-first pass, with only 504 nets without wires, and was stopped. ``signoff help closing`` reports the same and
-describes a way from a DEF, which the round now takes (``flow/armyworm_me/eco_route.py``): the first session writes
+first pass, with only 504 nets without wires, and was stopped. The round now takes a way from a DEF
+(``flow/armyworm_me/eco_route.py``): the first session writes
 the patched layout as a DEF with the touched nets' names and guides; the second reads the DEF, makes every other net
 special with its routed shapes as special wires, routes the touched nets alone, and gives the held nets their own
 wires back. On the routed database of ``e9df361`` (1,041 touched nets, 35,900 held, 844,039 routed shapes held):

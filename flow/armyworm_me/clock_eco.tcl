@@ -562,7 +562,11 @@ proc clock_slew_violators {limit} {
 }
 
 # Moves the buffer that drives clock pins over the slew limit to the centroid of its sinks, where its input net has
-# no other sink, so that its longest wire shortens. Returns the names of the buffers moved; the caller legalises them.
+# no other sink, so that its longest wire shortens. A buffer that shares its input net stays and takes the next
+# stronger buffer of its flavour (BUFx12f, then BUFx16f, then BUFx24): in the round of cc8b7e7, wire5051 (a BUFx6f
+# 35 um from its ten sinks, on a net with other sinks) was left in place, and sign-off read 60.5 ps at TT against
+# 60 ps on six of them (runs/armyworm_me_route7.rst). Returns the names of the buffers moved or resized; the caller
+# legalises them.
 proc move_clock_drivers {pins} {
     global block dbu
     set drivers {}
@@ -578,8 +582,26 @@ proc move_clock_drivers {pins} {
     dict for {name net} $drivers {
         set inst [$block findInst $name]
         set input [[$inst findITerm A] getNet]
-        if {![regexp {^BUFx} [[$inst getMaster] getName]] || [llength [$input getITerms]] != 2} {
-            puts "clock slew: $name left in place (not a buffer alone on its input net)"
+        set master [[$inst getMaster] getName]
+        if {![regexp {^BUFx(\d+)f?_ASAP7_75t_([A-Z]+)$} $master -> size flavour]} {
+            puts "clock slew: $name ($master) left as it is (not a buffer)"
+            continue
+        }
+        if {[llength [$input getITerms]] != 2} {
+            set stronger ""
+            foreach {bound next} {12 BUFx12f 16 BUFx16f 24 BUFx24} {
+                if {$size < $bound} {
+                    set stronger ${next}_ASAP7_75t_$flavour
+                    break
+                }
+            }
+            if {$stronger eq ""} {
+                puts "clock slew: $name ($master) left as it is (shares its input net, no stronger buffer)"
+                continue
+            }
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$stronger] 0]
+            lappend moved $name
+            puts "clock slew: $name shares its input net and stays, $master replaced by $stronger"
             continue
         }
         set xs {}

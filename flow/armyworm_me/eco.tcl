@@ -7,8 +7,9 @@
 # The round: extraction read over a placement estimate (for the nets that the repairs change), the clock changes of
 # clock_eco.tcl (register feeds balanced on the extracted wires, clock buffers moved for slew), repair of slew and
 # capacitance, setup and hold, the new and resized cells legalised with every other cell locked, a global route of
-# the touched nets alone, and their wires destroyed. A second session (eco_route.py) routes the touched nets in
-# detail with every other net's routed wires kept as they are.
+# the touched nets alone, and their wires destroyed. The extraction comes from a session before (eco_extract.tcl), and
+# a session after (eco_route.py) routes the touched nets in detail with every other net's routed wires kept as they
+# are.
 
 set ::env(FLOW_CORNERS) {SS FF}
 set top_input route.odb
@@ -26,7 +27,11 @@ source flow/armyworm_me/clock_eco.tcl
 set wire_factor 1.3
 set_wire_rc -signal -resistance [expr {3.23151E-02 * $wire_factor}] -capacitance [expr {1.73323E-01 * $wire_factor}]
 estimate_parasitics -placement
-extract_and_read $::env(TOP_BUILD)/eco_in
+# The routed database's extraction, from a session of its own (eco_extract.tcl): extracting here would drop the
+# router's patches from every kept net's wire in the database that this round writes
+foreach corner $corners {
+    read_spef -corner $corner $::env(TOP_BUILD)/eco_in.$corner.spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/armyworm_me.func.sdc
 read_sdc constraints/armyworm_me.scan.sdc
@@ -106,18 +111,57 @@ repair_timing -hold -hold_margin 10
 
 # Hold that repair_timing leaves (RSZ-0064). On the extracted top of this stage's first run it stopped at -53.7 ps at
 # FF on src_sof into the source pin register, whose setup slack at SS was +276 ps: the input buffer there also feeds
-# port registers with 41 ps of setup slack. Each endpoint still short of hold gets a delay cell of its own in front of
-# its data pin, the smallest first, one more a round, and keeps it only while its setup slack at SS stays 10 ps or
-# more (or, where it had less, loses nothing).
-proc worst_at {pin side} {
+# port registers with 41 ps of setup slack. Each endpoint still short of hold gets a delay cell of its own, the
+# smallest first, one more a round, in front of a data pin of its worst hold path: the endpoint itself, or else the
+# pins before it back to the start, and keeps it only while the setup slack at SS through that pin stays 10 ps or more
+# (or, where it had less, loses nothing). In the round of cc8b7e7 the cell could only stand at the endpoint, whose
+# other paths had no setup slack to give, so five endpoints stayed short (-9.9 ps at FF on this timer), and sign-off
+# read -14.1 ps at FF on src_sof into u_dispatcher/port_beat[1], where the pins on the path from src_sof had setup
+# slack to spare (runs/armyworm_me_route7.rst). An endpoint counts as short below 5 ps: this timer's placement
+# estimate (x 1.3) makes the new wires slower than extraction does, which flatters hold.
+set hold_target 5.0
+proc worst_at {pin side {through 0}} {
     set scenes [expr {$side eq "max" ? "SS" : $::corners}]
     set worst 1e9
     foreach scene $scenes {
-        foreach path [find_timing_paths -to $pin -path_delay $side -scenes $scene -group_path_count 1] {
+        if {$through} {
+            set paths [find_timing_paths -through $pin -path_delay $side -scenes $scene -group_path_count 1]
+        } else {
+            set paths [find_timing_paths -to $pin -path_delay $side -scenes $scene -group_path_count 1]
+        }
+        foreach path $paths {
             set worst [expr {min($worst, [get_property $path slack])}]
         }
     }
     return $worst
+}
+# Data input pins of the worst hold path into pin, from the endpoint back to the start
+proc hold_path_inputs {pin} {
+    set worst ""
+    set worst_slack 1e9
+    foreach scene $::corners {
+        foreach path [find_timing_paths -to $pin -path_delay min -scenes $scene -group_path_count 1] {
+            if {[get_property $path slack] < $worst_slack} {
+                set worst_slack [get_property $path slack]
+                set worst $path
+            }
+        }
+    }
+    if {$worst eq ""} {
+        return [list $pin]
+    }
+    # The first point is the path's start (a register's clock pin or a port), never a place for a delay cell
+    set inputs {}
+    foreach point [lrange [get_property $worst points] 1 end] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] eq "input"} {
+            set inputs [linsert $inputs 0 $point_pin]
+        }
+    }
+    if {![llength $inputs]} {
+        return [list $pin]
+    }
+    return $inputs
 }
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set mended 0
@@ -127,7 +171,7 @@ for {set round 0} {$round < 8} {incr round} {
     set ends {}
     foreach corner $corners {
         foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 500 -endpoint_path_count 1 \
-                -slack_max 0] {
+                -slack_max $hold_target] {
             dict set ends [get_full_name [get_property $path endpoint]] 1
         }
     }
@@ -136,36 +180,48 @@ for {set round 0} {$round < 8} {incr round} {
     }
     set added 0
     foreach name [dict keys $ends] {
-        set pin [get_pins -quiet $name]
-        if {![llength $pin] || [get_property $pin direction] ne "input"} {
+        set end_pin [get_pins -quiet $name]
+        if {![llength $end_pin] || [get_property $end_pin direction] ne "input"} {
             continue
         }
-        set setup [worst_at $pin max]
-        foreach cell $delay_cells {
-            set buffer eco_hold_$tried
-            insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -net [get_nets -of_objects $pin] -load_pins $pin \
-                -buffer_name $buffer -net_name eco_hold_net_$tried
-            incr tried
-            # insert_buffer appends a number to the name that it is given, so the new cell is found as the pin's
-            # driver. remove_buffers with an empty or unmatched argument would strip every buffer in the design.
-            set delay [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
-            if {![string match ${buffer}* [$delay getName]]} {
-                error "insert_buffer left no $cell in front of $name (its driver is [$delay getName])"
+        set inserted 0
+        foreach pin [hold_path_inputs $end_pin] {
+            set at_end [expr {[get_full_name $pin] eq $name}]
+            set setup [worst_at $pin max [expr {!$at_end}]]
+            foreach cell $delay_cells {
+                set buffer eco_hold_${tried}_
+                insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -net [get_nets -of_objects $pin] \
+                    -load_pins $pin -buffer_name $buffer -net_name eco_hold_net_$tried
+                incr tried
+                # insert_buffer appends a number to the name that it is given, and the module's path inside a
+                # module, so the new cell is found as the pin's driver. remove_buffers with an empty or unmatched
+                # argument would strip every buffer in the design.
+                set delay [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+                if {![regexp "(^|/)${buffer}\\d*\$" [$delay getName]]} {
+                    error "insert_buffer left no $cell in front of [get_full_name $pin] (its driver is [$delay getName])"
+                }
+                if {[worst_at $pin max [expr {!$at_end}]] >= min(10.0, $setup)} {
+                    incr mended
+                    incr added
+                    set inserted 1
+                    if {!$at_end} {
+                        puts "hold: $cell in front of [get_full_name $pin] on the path into $name"
+                    }
+                    break
+                }
+                remove_buffers [get_cells [$delay getName]]
             }
-            if {[worst_at $pin max] >= min(10.0, $setup)} {
-                incr mended
-                incr added
+            if {$inserted} {
                 break
             }
-            remove_buffers [get_cells [$delay getName]]
         }
     }
-    puts "hold round $round: [dict size $ends] endpoints short, $added delay cells added"
+    puts "hold round $round: [dict size $ends] endpoints under $hold_target ps, $added delay cells added"
     if {!$added} {
         break
     }
 }
-puts "hold: $mended delay cells in front of data pins"
+puts "hold: $mended delay cells on data paths"
 report_top_timing "after the repairs"
 report_check_types -max_slew -max_capacitance -violators -scenes SS > $::env(TOP_BUILD)/eco_electrical_after.rpt
 
@@ -184,7 +240,8 @@ check_placement -verbose
 # that are no longer on it, or misses pins that are. Counted here as "rewired".
 set touched {}
 set counts {new 0 rewired 0 moved 0}
-dict for {name pins} [net_connections] {
+set after [net_connections]
+dict for {name pins} $after {
     if {![dict exists $connections $name]} {
         dict set touched $name new
         dict incr counts new
@@ -258,4 +315,19 @@ write_def $::env(TOP_BUILD)/eco_pre_route.def
 write_guides $::env(TOP_BUILD)/eco_pre_route.guide
 set file [open $::env(TOP_BUILD)/eco_touched.txt w]
 puts $file [join [lsort [dict keys $touched]] "\n"]
+close $file
+# New, resized and moved cells, whose area the ECO route clears of kept wires on M1 to M3
+set file [open $::env(TOP_BUILD)/eco_changed_cells.txt w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        set box [$inst getBBox]
+        puts $file "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+}
+close $file
+# Nets that the repairs took out (a removed buffer joins its two nets), which the ECO route's comparison of the kept
+# wires with the routed database leaves out
+set file [open $::env(TOP_BUILD)/eco_removed.txt w]
+puts $file [join [lsort [lmap name [dict keys $connections] {expr {[dict exists $after $name] ? [continue] : $name}}]] "\n"]
 close $file

@@ -10,14 +10,20 @@
 # The detailed router on the first session's database (an .odb with the kept nets' wires in place) does not serve:
 # on the routed database of runs/armyworm_me_route6.rst one run stopped with a segmentation fault while it built its
 # guide query, and another counted 873,252 violations a fifth of the way through its first pass, with only the 504
-# touched nets without wires. 'signoff help closing' reports the same (the held-net route from the .odb crashes, from
-# the DEF it serves), and this is the way it describes.
+# touched nets without wires.
+#
+# Before it writes eco.odb, this session compares every held net's wire with the routed database's (route.odb,
+# scripts/kept_wires.py) and stops on any difference: the round of cc8b7e7 lost the router's patches of every kept net
+# (extraction in the session that wrote eco_pre_route.odb), which only sign-off's routing check showed.
 
 import os
 import sys
 
 import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, "scripts")
+import kept_wires  # noqa: E402
 
 build = os.environ["TOP_BUILD"]
 platform_lef = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -109,19 +115,70 @@ def markers(report):
         return sum(1 for line in file if line.startswith("violation type"))
 
 
+# Kept wires over changed cells
+# A kept net whose wire on M1 to M3 crosses a new, resized or moved cell is routed again as well: its wire was laid
+# when the cell stood elsewhere or was not there, and may cover the cell's pins. On the routed database of cc8b7e7,
+# 14 of the 15 shorts that the round left (touched against held nets on M2 and M3) lay on such a cell.
+bucket = 2000
+changed_cells = {}
+changed_count = 0
+with open(os.path.join(build, "eco_changed_cells.txt")) as file:
+    for line in file:
+        if not line.strip():
+            continue
+        box = tuple(int(value) for value in line.split())
+        if len(box) != 4:
+            stop(f"unparsed changed cell line {line!r}")
+        changed_count += 1
+        for column in range(box[0] // bucket, box[2] // bucket + 1):
+            for row in range(box[1] // bucket, box[3] // bucket + 1):
+                changed_cells.setdefault((column, row), []).append(box)
+low_layers = {"M1", "M2", "M3"}
+
+
+def over_changed_cell(wire):
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                if via.getBottomLayer().getName() not in low_layers:
+                    continue
+            elif shape.getTechLayer().getName() not in low_layers:
+                continue
+            x1, y1, x2, y2 = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+            for column in range(x1 // bucket, x2 // bucket + 1):
+                for row in range(y1 // bucket, y2 // bucket + 1):
+                    for box in changed_cells.get((column, row), ()):
+                        if x1 < box[2] and x2 > box[0] and y1 < box[3] and y2 > box[1]:
+                            return True
+    return False
+
+
 # One round: the touched nets are routed with every other net held. A second round that freed the nets named in
 # the markers left (held ones too, on guides of their own wires) stopped at once with DRT-0218 (a guide not
 # connected to the net's pins) on 11 of them on the routed database of runs/armyworm_me_route6.rst, so the markers
 # that this round leaves stand, and are counted.
 shapes = 0
+freed = set()
 for net in block.getNets():
     if net.isSpecial():
         continue
-    if net.getName() in touched:
+    name = net.getName()
+    if name in touched:
         if net.getWire() is not None:
-            stop(f"touched net {net.getName()} still has a wire")
+            stop(f"touched net {name} still has a wire")
+    elif net.getWire() is not None and name in guides and over_changed_cell(net.getWire()):
+        odb.dbWire_destroy(net.getWire())
+        freed.add(name)
     else:
         hold(net)
+touched |= freed
+print(f"ECO route: {len(freed)} kept nets over the {changed_count} new, resized or moved cells routed again")
 print(f"ECO route: {len(held)} nets held, {shapes} routed shapes made special wires")
 design.evalTclString(f"set_thread_count {threads}")
 # The layers of the top's global routes (fastroute.tcl): without them the router also took M8, M9 and Pad
@@ -154,6 +211,17 @@ if unrouted:
 design.evalTclString("add_global_connection -net VDD -pin_pattern {^VDD$} -power")
 design.evalTclString("add_global_connection -net VSS -pin_pattern {^VSS$} -ground")
 design.evalTclString("global_connect")
+# Every held net's wire as the detailed route stage left it
+reference_database, reference = kept_wires.read_block(os.path.join(build, "route.odb"))
+with open(os.path.join(build, "eco_removed.txt")) as file:
+    removed = set(file.read().split())
+compared, changed = kept_wires.compare(block, reference, touched | removed)
+print(f"ECO route: {len(removed)} nets that the round removed left out of the comparison")
+print(f"ECO route: {compared} kept nets compared with route.odb, {len(changed)} differ or are missing")
+if changed or not compared:
+    with open(os.path.join(build, "eco_kept_changed.txt"), "w") as file:
+        file.write("\n".join(changed) + "\n")
+    stop(f"kept wires changed, such as {', '.join(changed[:5])} (eco_kept_changed.txt)")
 design.evalTclString(f"write_db {build}/eco.odb")
 print("ECO route: eco.odb written")
 design.evalTclString("check_supplies")
