@@ -61,14 +61,18 @@ name = "turned_sram"
 build = "openroad -exit -no_init tests/faults/floorplan_turned_sram.tcl"
 command = "make check-floorplan"
 says = "FLOORPLAN CHECK FAIL"
-needs = ["build/search_partition/place.odb"]
+# make takes each stage as built only with every stage database before it
+needs = ["build/search_partition/synth.v", "build/search_partition/floorplan.odb", "build/search_partition/pdn.odb",
+  "build/search_partition/scan.odb", "build/search_partition/place.odb"]
 
 [[fault]]
 name = "broken_chain"
 build = "openroad -exit -no_init tests/faults/scan_broken_chain.tcl"
 command = "make check-scan-shift"
 says = "SCAN SHIFT FAIL"
-needs = ["build/search_partition/place.odb"]
+# make takes each stage as built only with every stage database before it
+needs = ["build/search_partition/synth.v", "build/search_partition/floorplan.odb", "build/search_partition/pdn.odb",
+  "build/search_partition/scan.odb", "build/search_partition/place.odb"]
 
 [[fault]]
 name = "swapped_slvt"
