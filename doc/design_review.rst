@@ -203,7 +203,16 @@ level and its ``+test`` name, with partition for the testbench
      - medium
      - M7 power straps run through the band between signal groups, and the
        partition's IR run is fed only where the top's M7 vias land.
-     - ``runs/armyworm_me_ir_early.rst`` and the partition's IR run, not yet made
+     - ``runs/armyworm_me_ir_early.rst``, and the partition's IR run fed at
+       the 399 points a rail where the top's M7 straps via down onto its M6
+       pins, for the worst-placed instance (``scripts/partition_sources.py``).
+       Fed so, the partition first read 0.710% of VDD drop against 0.4%, at
+       its outer edge, which the top's M7 pattern left 15.2 um short of. With
+       one more M7 pair at each column's outer edge it reads 0.397% on VDD
+       and 0.353% on VSS, and its whole sign-off run passes
+       (``runs/armyworm_me_route8.rst``). ``make check-instance-ir`` adds the
+       top's drop at each instance's pins to the partition's own at 1.25
+       times the virus power, against 3%.
    * - S6
      - With the reset pin clearing registers directly, an ``axil_rst_n``
        that falls just before the ``clk`` edge at which the core copies the

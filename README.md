@@ -19,115 +19,61 @@ cells coloured by unit (runs/search_partition_place.rst).*
 The design is **not signed off**: the partition is, the top is not.
 
 **The partition `search_partition` is signed off**: its whole `signoff run`
-on the layout of commit `f139b0f` ends in SIGNOFF PASS, 29 checks, with setup
-+3.6 ps and hold +1.8 ps over every corner and both modes, IR 0.26%, clock
-skew 60.0 ps and no router or DRC violation (runs/search_partition_route5.rst).
-Its clock tree now leaves each gated tree's root beside its clock gate. The
-layout of `f3ae806` had passed too, but with 120.8 ps of clock skew inside
-the partition, more than the 100 ps that the whole hierarchy may have.
+on commit `bc41727` (the layout of `f139b0f`, rebuilt at `90851e1`) ends in
+SIGNOFF PASS, 30 checks, with setup +3.6 ps and hold +1.8 ps over every
+corner and both modes, clock skew 60.0 ps and no router or DRC violation
+(runs/search_partition_route5.rst). Its IR run is now fed only at the 399
+points a rail where the top's M7 straps via down onto its M6 pins, for the
+worst-placed instance, and reads 0.397% on VDD and 0.353% on VSS against
+0.4% (review finding S5, runs/armyworm_me_route8.rst).
 
-The whole flow was built from an empty build folder at commit `90851e1`
-(runs/armyworm_me_route5.rst): the partition repeats its ECO (the same 232
-flavour swaps) and its whole `signoff run` repeats SIGNOFF PASS with the
-figures of `f139b0f`. The top repairs at its first global route, routes its
-clock nets on M4 to M7, and runs one ECO round on the routed database with
-extracted wires (`make top-eco`), whose database the final stage takes. That
-round was then rewritten and run again on the same routed database
-(runs/armyworm_me_route6.rst): the nets that its repairs change are now timed
-with estimated wires under the extraction, not as bare pins, and a clock step
-ahead of the repairs pads or unpads each register feed on the extracted wires
-to the partitions' insertion delay and moves the buffers behind slow clock
-pins. The top's whole `signoff run` on the layout of `e9df361` ends in
-SIGNOFF OPEN with 26 checks passing (25 on `90851e1`), every miss in
-`signoff/pending`; DRC found no judged marker in the 628 windows it ran on.
-The clock checks now pass: the registers on port paths lie within 42.1 ps of
-the mean at every corner (49.7 ps at SS before) and no clock pin is over
-60 ps at TT (63.2 ps before). Capacitance is met and the
-static drop meets 2.0% (1.35% on VDD, 1.45% on VSS). The misses: setup
--66.0 ps at SS on the dispatcher's source reset net (19 endpoints; -99.8 ps before), hold -8.1 ps
-at FF from `src_sof` (5 endpoints), slew over the limit on 33 pins (66
-before), two LVS shorts and the router's 19 markers, all on M3 against the
-via stacks of the M7 straps, most on scan enable nets. Flat timing across the
-hierarchy gives setup -66.0 ps, hold -3.8 ps at SS and -12.9 ps at FF (-38.9
-and -23.3 ps before), and 125.1 ps of clock skew through the hierarchy
-against 100 ps (128.9 ps before). Two statements of the record of `90851e1`
-were wrong and are corrected in the new one: the ECO round had not moved the
-top's register clocks (the two figures compared were different measures), and
-what undid its repairs was that it timed its changed nets without wires.
-
-The flow of the top changed after `e9df361`, and the layout of the new flow
-has had no sign-off run yet (runs/armyworm_me_route7.rst, commits `bcc0a05` to
-`cc8b7e7`): the grid's via stacks are two cuts wide instead of seven (the
-markers' cause), the scan enable is a tree of nets of at most 24 pins, the
-reset trees are buffered by placement, and the ECO round routes only the
-nets that it touches, in a second session from a DEF with every other net's
-wires held as they were. A build from the grid stage on has reached the
-detailed route with no router marker (19 on `e9df361`) and 94 detoured nets
-(140), and its ECO round's route of the nets that it touched leaves 15; the
-round's own timer reads setup -87.1 ps at SS and hold -9.9 ps
-at FF after its repairs, and its clock step brought the top's register clocks
-from 123.8 to 72.8 ps of spread. A sign-off run of the timing, layout and LVS
-groups on that layout (`cc8b7e7`) reads setup -6.1 ps at SS, hold -14.1 ps
-at FF, slew over on 10 pins, clock slew 60.5 ps at TT against 60 ps, 16 LVS
-shorts, and 25,297 rule violations in its routing check, most of them Min
-Area on M2 at the via stacks of nets that the ECO round kept: the new ECO's
-second session breaks kept wires, and that is not resolved. The rows of
-`signoff/pending` for the top's slack, electrical, clocks, LVS and routing
-give that run; the other figures in this README are still those of the
-layout of `e9df361`.
+**The top** was rebuilt from its grid stage at commit `45e30b3` with the ECO
+round of `ca2e44c` (runs/armyworm_me_route8.rst). Its grid has one more M7
+pair at each column's outer edge, placement puts the port buffers back after
+removing the synthesis buffers, and the ECO round extracts in a session of
+its own, so that the nets that it keeps keep the router's patches, routes
+again the nets that it touches and the kept nets over the cells that it
+changes, and checks every other net's wire against the routed database. The
+route stage ended with no router marker (15,886 after the first of eight
+passes). The ECO round's own timer reads setup -38.3 ps at SS and hold +10.6 ps at SS and +5.2 ps at FF after its repairs (-87.1, +10.7 and -9.9 ps on the layout of `cc8b7e7`), and its route of the 4,520 nets that it touched or freed left 4 router markers, with every kept net's wire the same as in the routed database. No sign-off run of this layout had ended when this README was written: the top's sign-off figures below are those of the timing, layout and LVS groups on the layout of `cc8b7e7` (setup -6.1 ps at SS, hold -14.1 ps at FF, 16 LVS shorts and 25,297 routing rule violations, which came from the patches that the ECO's extraction dropped, now fixed) and of the whole run on the layout of `e9df361`.
 
 The partition's figures below come from its passing sign-off run, the top's
-from its whole run on the layout of `e9df361` (the build of `90851e1` with the
-ECO round of `e9df361`). The RTL was frozen at commit `0eb1729`;
-one change since, for a failing test, is described in `doc/plan.rst` (RTL
-freeze). Figures come from the commits named in the table and in the records
-in `runs/`.
+from its sign-off runs on the layouts of `cc8b7e7` and `e9df361`, and from the flow's own logs of the present layout where the table says so. The RTL was frozen at commit `0eb1729`; one change since, for a
+failing test, is described in `doc/plan.rst` (RTL freeze).
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off, +3.6 ps (`f139b0f`, repeated on the build of `90851e1`); top -66.0 ps in sign-off (19 endpoints, the dispatcher's source reset net through a BUFx3 driving 75.9 fF) on the layout of `e9df361`, and the same in flat timing (-99.8 ps on `90851e1`) | runs/search_partition_route5.rst, runs/armyworm_me_route6.rst |
-| Hold at SS and FF | 0 ps | partition in sign-off met at every corner in both modes, +1.8 ps (`f139b0f`); top in sign-off -8.1 ps at FF from `src_sof` into a dispatcher port register, 5 endpoints, met at SS (`e9df361`; met at every corner on `90851e1`); flat -3.8 ps at SS and -12.9 ps at FF (`e9df361`; -38.9 and -23.3 ps on `90851e1`) | same records |
-| Slew | 320 ps at SS (Liberty); clock 60 ps | partition in sign-off met, clock slew 24.3 ps (`f139b0f`); top in sign-off 33 pins over at SS, worst 631.3 ps at the load of a net routed round the spine, capacitance met, clock slew met at TT (`e9df361`; 66 pins and 63.2 ps of clock slew on `90851e1`) | runs/search_partition_route5.rst, runs/armyworm_me_route6.rst |
+| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off, +3.6 ps (`f139b0f`, repeated on `bc41727`); top in sign-off -6.1 ps on the layout of `cc8b7e7` (2 endpoints, `m_axi_rdata[248]` into the fetch unit) and -66.0 ps on that of `e9df361`; the present layout reads -38.3 ps on the ECO round's timer, which read -87.1 ps where sign-off read -6.1 ps | runs/search_partition_route5.rst, runs/armyworm_me_route7.rst, runs/armyworm_me_route8.rst |
+| Hold at SS and FF | 0 ps | partition in sign-off met at every corner in both modes, +1.8 ps; top in sign-off -7.3 ps at SS and -14.1 ps at FF on the layout of `cc8b7e7` (`src_sof` into a dispatcher port register); the present layout reads +10.6 ps at SS and +5.2 ps at FF on the ECO round's timer; flat -3.8 ps at SS and -12.9 ps at FF on `e9df361` | same records |
+| Slew | 320 ps at SS (Liberty); clock 60 ps | partition in sign-off met, clock slew 24.3 ps; top in sign-off 10 pins over at SS and clock slew 60.5 ps at TT on the layout of `cc8b7e7` (33 pins on `e9df361`), capacitance met | runs/armyworm_me_route7.rst |
 | Uncertainty | 25 ps setup, 8 ps hold | in the SDCs of both modes | constraints/ |
 | Port budgets | fetch 380, source 300, results 335, AXI4-Lite 840 ps | in the SDC through `at_mean_arrival`, met at placement | runs/armyworm_me_srcport.rst |
 | Partition utilization | 53% | 51.8% routed (`f139b0f`, sign-off's figure) | runs/search_partition_route5.rst |
 | Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`, `90851e1` and `e9df361`); the global route of `7d17a68` has no overflow (2,036 on the build before), and that of `90851e1` 6 gcells of M6 one track over | runs/armyworm_me_route5.rst, runs/armyworm_me_route4.rst |
 | SLVT share | at most 28% a level | partition 19.8% of 27,403 cells, top 17.4% of 36,255 cells in their final databases (`e9df361`, `make check-slvt`) | runs/armyworm_me_route6.rst |
 | Clock skew through the hierarchy | 100 ps | over: 125.1 ps at SS on the layout of `e9df361` (`make check-skew`): the top's own registers span 741.1 to 823.8 ps, the partitions' 698.7 to 784.4 ps; 128.9 ps on `90851e1` | runs/armyworm_me_route6.rst |
-| Static IR at the virus power | partition 0.4%, top 2.0% | partition 0.26% on VDD and VSS in sign-off (`f139b0f`); top met in sign-off on the layout of `e9df361`, 1.35% on VDD and 1.45% on VSS from its voltage files (1.36% and 1.40% on `90851e1`) | runs/search_partition_route5.rst, runs/armyworm_me_route6.rst |
+| Static IR at the virus power | partition 0.4%, top 2.0% | partition 0.397% on VDD and 0.353% on VSS in sign-off, fed only at the top's M6-to-M7 vias (`bc41727`; 0.26% fed over its whole pins); top met in sign-off on the layout of `e9df361`, 1.35% on VDD and 1.45% on VSS | runs/armyworm_me_route8.rst, runs/armyworm_me_route6.rst |
 | Search of one block, two references | 4,800 cycles | 4,335 cycles (`FIGURE search_cycles`) | partition bench, `test=virus` |
 | Block rate | one per 600 cycles | 389 cycles a block (`FIGURE cycles_per_block`) | top bench, `test=virus` |
 | Partition size | about 25,000 cells | 24,427 synthesized at CANDIDATES 6 since the RTL change of `doc/plan.rst` (24,457 before; 29,070 at 8) | runs/search_partition_place.rst, runs/search_partition_route4.rst |
 
 What is closed: the specification (`doc/`), the reference model, the full
 RTL, both self-checking benches (with line and branch coverage and mutants
-passing at both levels), constraints by mode, synthesis, floorplan, power
-grid, scan stitching, placement and clock tree of both levels, the top's
-static IR drop and its clock checks (port-register skew and clock slew) in
-sign-off, the whole partition to its signed-off layout and views (SIGNOFF
-PASS at `f139b0f`, repeated on the build of `90851e1`), a whole sign-off run of the top to its verdict, and the
-project's own checks: floorplan and scan targets, scan shift, four-state
-reset, SLVT share and channel widths.
+passing at both levels, and assertions behind every timing exception inside
+one clock), constraints by mode, synthesis, floorplan, power grid, scan
+stitching, placement and clock tree of both levels, the whole partition to
+its signed-off layout and views (SIGNOFF PASS on `bc41727`), the top's
+detailed route without a router marker, an ECO round that keeps the
+untouched wires as routed, and the project's own checks: floorplan and scan
+targets, scan shift, four-state reset, SLVT share and channel widths. The
+IR sum in each partition instance (`make check-instance-ir`) is written but
+not yet run on the present layout.
 
-What is open: sign-off of the top built by the present flow (above; its
-setup at SS is -87.1 ps on the ECO round's own timer, the cost of the clock
-step's stages), and the top's setup (-66.0 ps), hold at FF (-8.1 ps) and slew (33
-pins) on the layout of `e9df361`. The ECO round's repairs met setup and left
-one hold endpoint at -7.0 ps on its own estimates, but it routes every net
-again after them, and the worst slew is at the load of a net that the router
-takes round the spine (286.8 ps before the round, 631.3 ps after it); a round
-that keeps the unchanged nets' wires is the next step. Its 19 router markers and
-two LVS shorts lie on M3 against the via stacks of the M7 straps, most on
-scan enable nets at registers placed under a stack, and the global route of
-`90851e1` has 6 gcells of M6 one track over (review finding R1 stays open
-until a detailed route ends clean). Flat timing and skew through the
-hierarchy (125.1 ps) are open: the top's registers now spread over 82.7 ps,
-but all arrive after the earliest partition register. Three surviving
-mutants of the top bench, which change no port for any input that the
-interface allows, and two of the partition bench, which move only the end of
-a search (`doc/plan.rst`). `make handoff` ran on the layout of `e9df361`
-with both sign-off runs, so its views are those of a top that is not signed
-off. The open items stand in `signoff/pending`.
+What is open: sign-off of the top as now built (its setup at SS, -38.3 ps on the ECO round's timer, and whatever the sign-off run finds); on the last sign-off runs, setup, hold at FF, slew on 10 pins, clock slew at TT (60.5 ps), LVS and routing rules (`cc8b7e7`), flat timing and the skew through the hierarchy (125.1 ps against 100 ps on `e9df361`; the clock step now brings the top's clk registers from 124.2 to 76.2 ps of spread, not yet measured by `make check-skew`). DRC, IR, power and the hand-off views were not run on the present layout. Three surviving mutants of the top bench, which change
+no port for any input that the interface allows, and two of the partition
+bench, which move only the end of a search (`doc/plan.rst`). `make handoff`
+last ran on the layout of `e9df361`, so its views are not those of the
+present layout. The open items stand in `signoff/pending`.
 
 ## Building and testing
 
@@ -151,9 +97,9 @@ placed partition and the synthesized top.
 | `make top-place`, `make top-cts`, `make top-groute`, `make top-ir-early` | the top's floorplan, grid, scan, placement, clock tree, global route and early IR run |
 | `make top-route`, `make top-final`, `make top-abstract` | the top's detailed route, fill, GDS with the partitions merged in, parasitics, and its LEF and Liberty views |
 | `make top-route-repair` | the top's first global route of every net with slew, capacitance, setup and hold repair at its parasitics |
-| `make top-eco` | one ECO round on the top's routed database with extracted wires (the register feeds balanced on them, then slew, setup and hold repair, and every net routed again), whose database `make top-final` takes |
+| `make top-eco` | one ECO round on the top's routed database with extracted wires (the register feeds balanced on them, then slew, setup and hold repair), in which only the nets that it touches, and the kept nets over the cells that it changes, are routed again, and every other net's wire is checked against the routed database; `make top-final` takes its database |
 | `make handoff` | the hand-off views in `build/handoff/`, from both levels and their sign-off runs |
-| `make check-floorplan`, `make check-scan-shift`, `make check-reset-x`, `make check-slvt`, `make check-channels`, `make check-flat-timing`, `make check-skew` | the project's own checks |
+| `make check-floorplan`, `make check-scan-shift`, `make check-reset-x`, `make check-slvt`, `make check-channels`, `make check-flat-timing`, `make check-skew`, `make check-instance-ir` | the project's own checks |
 | `make signoff` | every level to GDS, `signoff run` at each level, the own checks and the hand-off views |
 
 Every stage is redone when the content of its inputs changes. `build/` holds
