@@ -382,12 +382,13 @@ so their figures are estimates.
      - top
      - rebuilt from the grid with an M7 pair at each column's outer edge and the port buffers back (``45e30b3``),
        then the ECO round that extracts apart and keeps the router's patches (``ca2e44c``)
-     - -38.3 ps (the ECO round's timer after its repairs)
-     - -314 ps
-     - +10.6 ps SS, +5.2 ps FF (the ECO round's timer)
+     - -58.5 ps (sign-off; -38.3 ps on the ECO round's timer)
+     - -108 ps (sign-off, 8 endpoints)
+     - -17.1 ps FF, met at SS (sign-off)
      - not read in this build's logs (no congestion report kept)
      - 0 router markers after the route stage's eight passes
-     - clk register spread 76.2 ps after the clock step (124.2 before); partition IR fed at the top's vias 0.397%
+     - 2 LVS shorts, clock slew 62.9 ps at TT, 39 slew pins; skew through the hierarchy 107.7 ps; partition IR fed at
+       the top's vias 0.397%
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` (the partition's run of
 ``search_partition_route5`` and the top's whole runs of ``armyworm_me_route5`` and ``armyworm_me_route6``), not by

@@ -110,6 +110,51 @@ The clock step moved two clock buffers to their sinks and replaced ``wire5905`` 
 front of a gate input between ``src_sof`` or ``src_data`` and a dispatcher port register, not at the register. The
 round touched 1,341 nets (644 new, 546 rewired, 151 on a new, resized or moved cell).
 
+Sign-off of this layout
+-----------------------
+
+``signoff run signoff/armyworm_me.toml --only routing,lvs,slack,clocks,electrical -j 10``, and the project's skew
+and SLVT checks, on this layout. DRC, IR, power, flat timing, the instance IR sums and the hand-off views were not
+run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``cc8b7e7``
+     - this layout
+   * - setup at SS
+     - -6.1 ps, 2 endpoints
+     - -58.5 ps, 8 endpoints (``u_dispatcher/height_blocks[1]`` into ``port_last_y[7]``)
+   * - hold at FF
+     - -14.1 ps, 15 endpoints
+     - -17.1 ps, 3 endpoints (``g_north[4]`` into ``g_north[5]`` fill stage)
+   * - hold at SS
+     - -7.3 ps
+     - met
+   * - slew over 320 ps at SS
+     - 10 pins
+     - 39 pins (``u_axil_regs/wire5739/A`` 488.3 ps)
+   * - ports without a buffer
+     - 37
+     - 0
+   * - clock slew at TT
+     - 60.5 ps, 6 pins
+     - 62.9 ps, 6 pins
+   * - LVS shorts
+     - 16
+     - 2
+   * - skew through the hierarchy (``make check-skew``)
+     - 125.1 ps (``e9df361``)
+     - 107.7 ps
+   * - SLVT share (``make check-slvt``)
+     - 17.4% (``e9df361``)
+     - 15.9%
+
+The setup and slew misses grew against ``cc8b7e7``; their paths were not yet read. The clock slew behind the
+upsized buffer grew too, so the stronger driver is not the cure there, and its wire (35 um to the sinks) has to be
+shortened instead. The routing check had not ended when this record was landed.
+
 Build notes
 -----------
 

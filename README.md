@@ -35,23 +35,23 @@ its own, so that the nets that it keeps keep the router's patches, routes
 again the nets that it touches and the kept nets over the cells that it
 changes, and checks every other net's wire against the routed database. The
 route stage ended with no router marker (15,886 after the first of eight
-passes). The ECO round's own timer reads setup -38.3 ps at SS and hold +10.6 ps at SS and +5.2 ps at FF after its repairs (-87.1, +10.7 and -9.9 ps on the layout of `cc8b7e7`), and its route of the 4,520 nets that it touched or freed left 4 router markers, with every kept net's wire the same as in the routed database. No sign-off run of this layout had ended when this README was written: the top's sign-off figures below are those of the timing, layout and LVS groups on the layout of `cc8b7e7` (setup -6.1 ps at SS, hold -14.1 ps at FF, 16 LVS shorts and 25,297 routing rule violations, which came from the patches that the ECO's extraction dropped, now fixed) and of the whole run on the layout of `e9df361`.
+passes). The ECO round's own timer reads setup -38.3 ps at SS and hold +10.6 ps at SS and +5.2 ps at FF after its repairs (-87.1, +10.7 and -9.9 ps on the layout of `cc8b7e7`), and its route of the 4,520 nets that it touched or freed left 4 router markers, with every kept net's wire the same as in the routed database. A sign-off run of the timing, LVS and clock groups on this layout reads setup -58.5 ps at SS (8 endpoints, inside the dispatcher), hold -17.1 ps at FF (3 endpoints) and met at SS, slew over 320 ps on 39 pins, clock slew 62.9 ps at TT against 60 ps, 2 LVS shorts (16 on `cc8b7e7`) and every port buffered (37 ports without a buffer on `cc8b7e7`); `make check-skew` reads 107.7 ps through the hierarchy against 100 ps (125.1 ps on `e9df361`) and `make check-slvt` 15.9% at the top. Its routing check had not ended when this README was landed, and DRC, IR, power, flat timing, the instance IR sums and the hand-off views were not run on it (runs/armyworm_me_route8.rst).
 
 The partition's figures below come from its passing sign-off run, the top's
-from its sign-off runs on the layouts of `cc8b7e7` and `e9df361`, and from the flow's own logs of the present layout where the table says so. The RTL was frozen at commit `0eb1729`; one change since, for a
+from its sign-off runs on the layouts of `cc8b7e7` and `e9df361`; the status above gives the present layout's. The RTL was frozen at commit `0eb1729`; one change since, for a
 failing test, is described in `doc/plan.rst` (RTL freeze).
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off, +3.6 ps (`f139b0f`, repeated on `bc41727`); top in sign-off -6.1 ps on the layout of `cc8b7e7` (2 endpoints, `m_axi_rdata[248]` into the fetch unit) and -66.0 ps on that of `e9df361`; the present layout reads -38.3 ps on the ECO round's timer, which read -87.1 ps where sign-off read -6.1 ps | runs/search_partition_route5.rst, runs/armyworm_me_route7.rst, runs/armyworm_me_route8.rst |
-| Hold at SS and FF | 0 ps | partition in sign-off met at every corner in both modes, +1.8 ps; top in sign-off -7.3 ps at SS and -14.1 ps at FF on the layout of `cc8b7e7` (`src_sof` into a dispatcher port register); the present layout reads +10.6 ps at SS and +5.2 ps at FF on the ECO round's timer; flat -3.8 ps at SS and -12.9 ps at FF on `e9df361` | same records |
-| Slew | 320 ps at SS (Liberty); clock 60 ps | partition in sign-off met, clock slew 24.3 ps; top in sign-off 10 pins over at SS and clock slew 60.5 ps at TT on the layout of `cc8b7e7` (33 pins on `e9df361`), capacitance met | runs/armyworm_me_route7.rst |
+| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off, +3.6 ps (`f139b0f`, repeated on `bc41727`); top in sign-off -6.1 ps on the layout of `cc8b7e7` (2 endpoints, `m_axi_rdata[248]` into the fetch unit) and -66.0 ps on that of `e9df361`; on the present layout (`45e30b3` with the ECO of `ca2e44c`) -58.5 ps in sign-off (8 endpoints inside the dispatcher) | runs/search_partition_route5.rst, runs/armyworm_me_route7.rst, runs/armyworm_me_route8.rst |
+| Hold at SS and FF | 0 ps | partition in sign-off met at every corner in both modes, +1.8 ps; top in sign-off -7.3 ps at SS and -14.1 ps at FF on the layout of `cc8b7e7` (`src_sof` into a dispatcher port register); on the present layout met at SS and -17.1 ps at FF in sign-off (3 endpoints); flat -3.8 ps at SS and -12.9 ps at FF on `e9df361` | same records |
+| Slew | 320 ps at SS (Liberty); clock 60 ps | partition in sign-off met, clock slew 24.3 ps; top in sign-off 39 pins over at SS and clock slew 62.9 ps at TT on the present layout, 10 pins and 60.5 ps on that of `cc8b7e7` (33 pins on `e9df361`), capacitance met | runs/armyworm_me_route7.rst |
 | Uncertainty | 25 ps setup, 8 ps hold | in the SDCs of both modes | constraints/ |
 | Port budgets | fetch 380, source 300, results 335, AXI4-Lite 840 ps | in the SDC through `at_mean_arrival`, met at placement | runs/armyworm_me_srcport.rst |
 | Partition utilization | 53% | 51.8% routed (`f139b0f`, sign-off's figure) | runs/search_partition_route5.rst |
 | Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`, `90851e1` and `e9df361`); the global route of `7d17a68` has no overflow (2,036 on the build before), and that of `90851e1` 6 gcells of M6 one track over | runs/armyworm_me_route5.rst, runs/armyworm_me_route4.rst |
-| SLVT share | at most 28% a level | partition 19.8% of 27,403 cells, top 17.4% of 36,255 cells in their final databases (`e9df361`, `make check-slvt`) | runs/armyworm_me_route6.rst |
-| Clock skew through the hierarchy | 100 ps | over: 125.1 ps at SS on the layout of `e9df361` (`make check-skew`): the top's own registers span 741.1 to 823.8 ps, the partitions' 698.7 to 784.4 ps; 128.9 ps on `90851e1` | runs/armyworm_me_route6.rst |
+| SLVT share | at most 28% a level | partition 19.8% of 27,403 cells, top 15.9% on the present layout, 17.4% of 36,255 cells on `e9df361` (`make check-slvt`) | runs/armyworm_me_route6.rst |
+| Clock skew through the hierarchy | 100 ps | over: 107.7 ps at SS on the present layout (`make check-skew`; the top's registers 782.0 to 865.5 ps, the partitions' 757.8 to 845.3 ps); 125.1 ps at SS on the layout of `e9df361`: the top's own registers span 741.1 to 823.8 ps, the partitions' 698.7 to 784.4 ps; 128.9 ps on `90851e1` | runs/armyworm_me_route6.rst |
 | Static IR at the virus power | partition 0.4%, top 2.0% | partition 0.397% on VDD and 0.353% on VSS in sign-off, fed only at the top's M6-to-M7 vias (`bc41727`; 0.26% fed over its whole pins); top met in sign-off on the layout of `e9df361`, 1.35% on VDD and 1.45% on VSS | runs/armyworm_me_route8.rst, runs/armyworm_me_route6.rst |
 | Search of one block, two references | 4,800 cycles | 4,335 cycles (`FIGURE search_cycles`) | partition bench, `test=virus` |
 | Block rate | one per 600 cycles | 389 cycles a block (`FIGURE cycles_per_block`) | top bench, `test=virus` |
@@ -69,7 +69,7 @@ targets, scan shift, four-state reset, SLVT share and channel widths. The
 IR sum in each partition instance (`make check-instance-ir`) is written but
 not yet run on the present layout.
 
-What is open: sign-off of the top as now built (its setup at SS, -38.3 ps on the ECO round's timer, and whatever the sign-off run finds); on the last sign-off runs, setup, hold at FF, slew on 10 pins, clock slew at TT (60.5 ps), LVS and routing rules (`cc8b7e7`), flat timing and the skew through the hierarchy (125.1 ps against 100 ps on `e9df361`; the clock step now brings the top's clk registers from 124.2 to 76.2 ps of spread, not yet measured by `make check-skew`). DRC, IR, power and the hand-off views were not run on the present layout. Three surviving mutants of the top bench, which change
+What is open: sign-off of the top as now built: setup at SS (-58.5 ps), hold at FF (-17.1 ps), slew (39 pins), clock slew at TT (62.9 ps), 2 LVS shorts, the skew through the hierarchy (107.7 ps), and its routing check, DRC, IR, power, flat timing (last run on `e9df361`) and the instance IR sums, not yet run on it. Three surviving mutants of the top bench, which change
 no port for any input that the interface allows, and two of the partition
 bench, which move only the end of a search (`doc/plan.rst`). `make handoff`
 last ran on the layout of `e9df361`, so its views are not those of the
