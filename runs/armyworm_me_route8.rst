@@ -113,7 +113,8 @@ round touched 1,341 nets (644 new, 546 rewired, 151 on a new, resized or moved c
 Sign-off of this layout
 -----------------------
 
-``signoff run signoff/armyworm_me.toml --only routing,lvs,slack,clocks,electrical -j 10``, and the project's skew
+``signoff run signoff/armyworm_me.toml --only routing,lvs,slack,clocks,electrical -j 10`` (SIGNOFF PARTIAL, every
+group open), and the project's skew
 and SLVT checks, on this layout. DRC, IR, power, flat timing, the instance IR sums and the hand-off views were not
 run on it.
 
@@ -153,7 +154,9 @@ run on it.
 
 The setup and slew misses grew against ``cc8b7e7``; their paths were not yet read. The clock slew behind the
 upsized buffer grew too, so the stronger driver is not the cure there, and its wire (35 um to the sinks) has to be
-shortened instead. The routing check had not ended when this record was landed.
+shortened instead. The routing check reads 1,033 rule violations (25,297 on ``cc8b7e7``, none of them Min Area now): 699 corner
+spacing on M2 to M6, 279 end-of-line keep-out and 55 end-of-line spacing on M2 to M5, most in the spine at x 204 to
+209 um, where the router's own check had found none but the ECO's 4; their cause was not read.
 
 Build notes
 -----------

@@ -35,7 +35,7 @@ its own, so that the nets that it keeps keep the router's patches, routes
 again the nets that it touches and the kept nets over the cells that it
 changes, and checks every other net's wire against the routed database. The
 route stage ended with no router marker (15,886 after the first of eight
-passes). The ECO round's own timer reads setup -38.3 ps at SS and hold +10.6 ps at SS and +5.2 ps at FF after its repairs (-87.1, +10.7 and -9.9 ps on the layout of `cc8b7e7`), and its route of the 4,520 nets that it touched or freed left 4 router markers, with every kept net's wire the same as in the routed database. A sign-off run of the timing, LVS and clock groups on this layout reads setup -58.5 ps at SS (8 endpoints, inside the dispatcher), hold -17.1 ps at FF (3 endpoints) and met at SS, slew over 320 ps on 39 pins, clock slew 62.9 ps at TT against 60 ps, 2 LVS shorts (16 on `cc8b7e7`) and every port buffered (37 ports without a buffer on `cc8b7e7`); `make check-skew` reads 107.7 ps through the hierarchy against 100 ps (125.1 ps on `e9df361`) and `make check-slvt` 15.9% at the top. Its routing check had not ended when this README was landed, and DRC, IR, power, flat timing, the instance IR sums and the hand-off views were not run on it (runs/armyworm_me_route8.rst).
+passes). The ECO round's own timer reads setup -38.3 ps at SS and hold +10.6 ps at SS and +5.2 ps at FF after its repairs (-87.1, +10.7 and -9.9 ps on the layout of `cc8b7e7`), and its route of the 4,520 nets that it touched or freed left 4 router markers, with every kept net's wire the same as in the routed database. A sign-off run of the timing, LVS and clock groups on this layout reads setup -58.5 ps at SS (8 endpoints, inside the dispatcher), hold -17.1 ps at FF (3 endpoints) and met at SS, slew over 320 ps on 39 pins, clock slew 62.9 ps at TT against 60 ps, 2 LVS shorts (16 on `cc8b7e7`) and every port buffered (37 ports without a buffer on `cc8b7e7`); `make check-skew` reads 107.7 ps through the hierarchy against 100 ps (125.1 ps on `e9df361`) and `make check-slvt` 15.9% at the top. Its routing check reads 1,033 rule violations (25,297 on `cc8b7e7`, none of them Min Area now), mostly corner and end-of-line spacing in the spine, and DRC, IR, power, flat timing, the instance IR sums and the hand-off views were not run on it (runs/armyworm_me_route8.rst).
 
 The partition's figures below come from its passing sign-off run, the top's
 from its sign-off runs on the layouts of `cc8b7e7` and `e9df361`; the status above gives the present layout's. The RTL was frozen at commit `0eb1729`; one change since, for a
@@ -69,7 +69,7 @@ targets, scan shift, four-state reset, SLVT share and channel widths. The
 IR sum in each partition instance (`make check-instance-ir`) is written but
 not yet run on the present layout.
 
-What is open: sign-off of the top as now built: setup at SS (-58.5 ps), hold at FF (-17.1 ps), slew (39 pins), clock slew at TT (62.9 ps), 2 LVS shorts, the skew through the hierarchy (107.7 ps), and its routing check, DRC, IR, power, flat timing (last run on `e9df361`) and the instance IR sums, not yet run on it. Three surviving mutants of the top bench, which change
+What is open: sign-off of the top as now built: setup at SS (-58.5 ps), hold at FF (-17.1 ps), slew (39 pins), clock slew at TT (62.9 ps), 2 LVS shorts, 1,033 routing rule violations, the skew through the hierarchy (107.7 ps), and DRC, IR, power, flat timing (last run on `e9df361`) and the instance IR sums, not yet run on it. Three surviving mutants of the top bench, which change
 no port for any input that the interface allows, and two of the partition
 bench, which move only the end of a search (`doc/plan.rst`). `make handoff`
 last ran on the layout of `e9df361`, so its views are not those of the
