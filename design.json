@@ -76,9 +76,9 @@
       "+test=commit_timing",
       "+test=short_frame",
       "+test=register_race",
-      "+test=frame_change",
       "+test=virus",
-      "+test=search_time"
+      "+test=search_time",
+      "+test=reset_take"
     ]
   },
   "spec": "doc/plan.rst",

@@ -176,7 +176,7 @@ level and its ``+test`` name, with partition for the testbench
      - A ``src_sof`` beat is held until a set is pending and the window side
        has issued the previous frame's last block. Both sides then change to
        the new set together.
-     - top ``frame_change``
+     - top ``normal``
    * - S3
      - A frame cut short by an early ``src_sof`` left the estimator waiting
        for rows that never came, or paired the new frame's pixels with the
@@ -217,11 +217,18 @@ level and its ``+test`` name, with partition for the testbench
      - With the reset pin clearing registers directly, an ``axil_rst_n``
        that falls just before the ``clk`` edge at which the core copies the
        set could clear some of the set's registers ahead of that edge and
-       others after it, so the running core took a half-cleared set.
+       others after it, so the running core took a half-cleared set. A copy
+       made one ``clk`` edge after the take was decided could likewise load a
+       set that the reset cleared in between.
      - medium
      - Internal resets come from the synchronizer's logic output, which is
-       synchronized on both edges, so a domain enters and leaves reset at one
-       clock edge and the core copies either the whole set or none of it. The
-       asynchronous gate output only blocks port handshakes.
-     - The design of ``reset_sync`` and the sign-off crossings check. RTL
-       simulation cannot show this race.
+       synchronized on both edges, so the register domain clears
+       ``PENDING`` and the whole set at one ``axil_clk`` edge. The core copies
+       the set at the ``clk`` edge that decides the take, where it also sees
+       ``PENDING``, so it copies either the whole set or none of it. With
+       none, the frame start waits for the next commit. The asynchronous gate
+       output only blocks port handshakes.
+     - top ``reset_take``, which sweeps the ``src_sof`` beat against the
+       fall of ``axil_rst_n`` over every ``clk`` edge around the register
+       domain's reset edge, at both parities of the fall against
+       ``axil_clk``. RTL simulation can show this race.

@@ -193,12 +193,15 @@ At 16 cycles a group the two references need at most these read cycles:
      - 117
      - 3,744
 
-A reference can wait on its own result at no more than seven points: after
-the start stage, after the expansion, after the raster, between the four
+A reference can wait on its own result at no more than seven points: after the
+start stage, after the expansion, after the raster, between the four
 refinement rounds, and at the end. Each wait is at most 11 cycles. Even if the
-interleave hid none of them, they would add 2 x 7 x 11 = 154 cycles, so a
-block takes at most 4,320 + 154 = 4,474 cycles plus the buffer swap. That is
-within the 4,800-cycle budget with about 300 cycles to spare.
+interleave hid none of them, they would add 2 x 7 x 11 = 154 cycles, so the
+reads and waits take at most 4,320 + 154 = 4,474 cycles. The buffer swap adds
+5 cycles when the next block is ready: the finished search stops, the buffers
+swap, the sequencer starts its program, and the generator takes two cycles to
+place the first group. A block therefore takes at most 4,479 cycles, 321
+within the 4,800-cycle budget.
 
 Memory maps
 -----------
@@ -517,13 +520,17 @@ that is 14 mV for the top and 2.8 mV for the partition.
 
 Bumps stand on a 50 um pitch over the L only, none over the notch, with VDD
 and VSS in a checkerboard, so a rail's nearest bumps are 70.7 um apart on the
-diagonal. Each bump is modelled as its pad footprint on the M9 straps. With
-bump sites at 25 um plus multiples of 50 um, the L holds 84 sites, 42 for each
-rail. SRAM power for IR is 3 mW for each ``sram_256x64`` and 5 mW for the
-``sram_64x256``. A partition therefore draws about 29 mW in SRAMs and perhaps
-10 to 15 mW in logic at the virus load, about 2 W/mm2 or up to 63 mA at
-0.7 V. The
-top grid is run early with each partition drawing this estimated current.
+diagonal. Each bump is modelled as its pad footprint on the M9 straps. The
+bump grid is centred on the inner corner, so the notch edges fall midway
+between bump columns and rows. On the die of 426.3 x 722.78 um the sites
+stand at x = 38.15 + 50i um (i = 0 to 7) and y = 36.39 + 50j um (j = 0 to
+13), except over the notch, where i is 4 or more and j is 7 or more. A site
+is VDD where i + j is even and VSS where it is odd. The L holds 84 sites
+whose 16 um pads lie wholly over it, 42 for each rail. SRAM power for IR is
+3 mW for each ``sram_256x64`` and 5 mW for the ``sram_64x256``. A partition
+therefore draws about 29 mW in SRAMs and perhaps 10 to 15 mW in logic at the
+virus load, about 2 W/mm2 or up to 63 mA at 0.7 V. The top grid is run early
+with each partition drawing this estimated current.
 
 The M7 band along each partition's port edge carries signals, and the
 partition's M6 straps under it are fed only where the top's M7 vias land. To
@@ -610,7 +617,8 @@ alone, independently of the RTL. The runs are chosen by ``+test=NAME``:
    * - Run
      - Checks
    * - ``normal``
-     - Two frames with two parameter sets
+     - Five frames back to back from a fast source, the frame size, stride
+       and parameter set changing between them
    * - ``backpressure``
      - ``res_ready``, source and ``m_axi_arready`` stalls
    * - ``edges``
@@ -634,11 +642,14 @@ alone, independently of the RTL. The runs are chosen by ``+test=NAME``:
    * - ``register_race``
      - A read and a write of one register in one cycle, a clear meeting a
        take, writes refused while ``PENDING``
-   * - ``frame_change``
-     - A fast source meeting a new frame size and set
    * - ``virus``
      - Noise-textured frames back to back, fetch without stalls, prints
        ``FIGURE cycles_per_block N``, which must be at most 600
+   * - ``reset_take``
+     - ``axil_rst_n`` falling from 4 cycles before to 12 after the
+       ``src_sof`` beat, at both phases against ``axil_clk``. The frame runs
+       on the whole set taken before the reset, or waits for the set
+       committed again
    * - ``search_time``
      - A 5x3 frame whose two references are one plane, so that each search
        reads its groups back to back, with every expansion but block 0's
@@ -748,14 +759,22 @@ from a report, a review finding or a failing test, and its run record names
 that reason. Coverage of 90% of lines and branches at both levels is part of
 every CI run.
 
-One RTL change has been made since the freeze: the search sequencer's
-window checks (``rtl/search_sequencer.sv``) start at the first reset. The
-reason is a failing test: the top's gate-level simulation in sign-off, which
-starts every register of the top's netlist at a random value, had the
-partitions' reset high over random state at the first clock edge, and the
-check fired at time 0 in all 22 runs (``runs/armyworm_me_route2.rst``). The
-change drives no logic; it took the partition's synthesis from 24,457 to
-24,427 cells (``runs/search_partition_route4.rst``).
+Two RTL changes have been made since the freeze, each for a failing test.
+The search sequencer's window checks (``rtl/search_sequencer.sv``) start at
+the first reset. The top's gate-level simulation in sign-off, which starts
+every register of the top's netlist at a random value, had the partitions'
+reset high over random state at the first clock edge, and the check fired at
+time 0 in all 22 runs (``runs/armyworm_me_route2.rst``). That change drives
+no logic, and it took the partition's synthesis from 24,457 to 24,427 cells
+(``runs/search_partition_route4.rst``).
+
+The dispatcher copies the committed set at the ``clk`` edge that decides the
+take (``rtl/dispatcher.sv``), where it copied it one edge later before. The
+top bench's ``reset_take`` run failed on the earlier RTL: with ``axil_rst_n``
+falling three cycles before the ``src_sof`` beat, the register domain cleared
+``PENDING`` and the staged set at the take's edge, the core copied the cleared
+set, and its first read went to address 0 instead of the reference base
+(``runs/armyworm_me_route9.rst``).
 
 Planned figures
 ---------------

@@ -388,10 +388,13 @@ def add_right_edge_frame(run):
 def build_runs():
     runs = []
 
-    # Two frames, two sets
+    # Frames back to back, with the frame size, stride and set changing between them
     runs.append(simple_run("normal", 11, [
         (6, 4, [(3, -2), (-5, 4)], [(1, 0), (-1, 2)], dict(lam=4, highs=(0x12, 0xA5), offsets=(7, 0x5F3))),
         (5, 3, [(-2, 1), (6, 3)], [(0, -1), (2, 0)], dict(lam=9, offsets=(0xFD8, 19))),
+        (5, 3, [(2, -1), (-1, 2)], [(0, 1), (1, 0)], dict(lam=4)),
+        (8, 4, [(-3, 3), (4, 0)], [(1, 1), (-1, 0)], dict(lam=10, stride=256, offsets=(0xF80, 0xFF8))),
+        (6, 3, [(1, 4), (-2, -2)], [(0, 0), (0, 1)], dict(lam=1)),
     ]))
 
     # Same traffic shape under stalls on every port
@@ -471,13 +474,6 @@ def build_runs():
         (5, 3, [(1, -2), (-1, 1)], [(1, 1), (0, 0)], dict(lam=3)),
     ]))
 
-    # Frame size and parameters change between frames
-    runs.append(simple_run("frame_change", 20, [
-        (5, 3, [(2, -1), (-1, 2)], [(0, 1), (1, 0)], dict(lam=4)),
-        (8, 4, [(-3, 3), (4, 0)], [(1, 1), (-1, 0)], dict(lam=10, stride=256, offsets=(0xF80, 0xFF8))),
-        (6, 3, [(1, 4), (-2, -2)], [(0, 0), (0, 1)], dict(lam=1)),
-    ]))
-
     # Noise-textured content. The true vector sits on a distance-16 point
     # of the expansion, so most searches also run the raster.
     errors = [[(-8, 8), (0, 16)], [(16, 0), (-8, -8)], [(0, -16), (8, -8)]]
@@ -486,6 +482,20 @@ def build_runs():
         frames.append((10, 6, [(5 - n, 3), (-4, n - 2)], errors[n],
                        dict(lam=100, offsets=(0x20 * n + 1, 0xFC4 - n))))
     runs.append(simple_run("virus", 21, frames, noise=True))
+
+    # axil_rst_n against the take of a committed set. The bench sends this
+    # frame once for each point of its sweep.
+    reset_take = Run("reset_take", 23)
+    scene = Scene(reset_take.rng, 400, 400)
+    origin = (14, -8)
+    pans = [(2, -1), (-3, 2)]
+    bases = (0x0010_0000, 0x0020_0000)
+    for ref in range(2):
+        plane = scene.crop(origin[0] + pans[ref][0], origin[1] + pans[ref][1], 80, 48)
+        reset_take.memory.place_plane(bases[ref], 256, plane)
+    pset = ParameterSet(5, 3, 256, 4, bases, (motion(-1, 1), motion(3, -1)))
+    reset_take.add_frame(pset, *scene.source_blocks(pset, *origin))
+    runs.append(reset_take)
 
     # Search time against group count, the expansion centred on the right edge
     search_time = Run("search_time", 22)

@@ -173,10 +173,12 @@ module dispatcher (
     .delayed_rst_n (source_rst_n)
   );
 
-  // Core copy of the set, taken only while PENDING holds the staged set still
+  // Core copy of the set, made at the edge that decides the take. The
+  // register reset can clear PENDING and the staged set at any axil_clk edge,
+  // so a copy one edge after the decision could load the cleared set.
   clock_gate u_set_gate (
     .clk       (clk),
-    .enable    (frame_taken),
+    .enable    (take),
     .test_mode (test_mode),
     .gated_clk (set_clk)
   );
@@ -191,10 +193,10 @@ module dispatcher (
   end
 
   // Frame start. The source side takes the set when the src_sof beat reaches
-  // the head of its queue. The window side copies it, counts the frame and
-  // raises frame_start a cycle later, because the two sides are far apart.
-  // PENDING holds the staged set still until the taken event has reached the
-  // register domain, which is after the copy.
+  // the head of its queue, and the set is copied at that edge. The window
+  // side counts the frame and raises frame_start a cycle later, because the
+  // two sides are far apart. PENDING holds the staged set still until the
+  // taken event has reached the register domain, which is after the copy.
   assign take = head_valid & head_sof & ~frame_active & set_pending & window_idle;
 
   always_ff @(posedge clk) begin

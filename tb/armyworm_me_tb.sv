@@ -23,6 +23,9 @@ module armyworm_me_tb;
 
   localparam int SET_WRITES = 19;
   localparam int TAKE_TIMEOUT = 100000;
+  localparam int FRAME_TIMEOUT = 20000;
+  localparam int EARLIEST_SOF = -4;
+  localparam int LATEST_SOF = 12;
 
   // Clocks: axil_clk toggles on every rising edge of clk
   real  period_ns;
@@ -92,6 +95,7 @@ module armyworm_me_tb;
   logic       data_gaps;
   int         error_request;
   logic       source_gaps;
+  logic       restart;
   int         beat_limit;
   logic       result_gaps;
   logic       jump;
@@ -195,6 +199,7 @@ module armyworm_me_tb;
   top_source_driver u_source (
     .clk        (clk),
     .gaps       (source_gaps),
+    .restart    (restart),
     .beat_limit (beat_limit),
     .src_valid  (src_valid),
     .src_ready  (src_ready),
@@ -448,6 +453,22 @@ module armyworm_me_tb;
     request_jump_to = segment_requests(segment);
     off_edge();
     jump = 1'b0;
+  endtask
+
+  // Both resets, with the source and the checkers back at the start of the run
+  task automatic restart_run();
+    off_edge();
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    beat_limit = 0;
+    restart = 1'b1;
+    jump = 1'b1;
+    result_jump_to = 0;
+    request_jump_to = 0;
+    off_edge();
+    restart = 1'b0;
+    jump = 1'b0;
+    start_run();
   endtask
 
   task automatic release_core_reset();
@@ -927,6 +948,106 @@ module armyworm_me_tb;
     finish_run(32'h0, 32'hF, sets());
   endtask
 
+  // axil_rst_n falls a quarter period after clk edge F, with the src_sof
+  // beat presented from edge F + lead. Either the core took the whole set
+  // before the register reset, or the commit is cleared and the frame waits
+  // for the same set committed again. It must run on that set either way.
+  function automatic string fall_name(input int parity);
+    return parity == 0 ? "fall after an axil_clk edge" : "fall one clk edge after an axil_clk edge";
+  endfunction
+
+  task automatic take_point(input int lead, input int parity, output logic started);
+    string point;
+    int waited;
+    point = $sformatf("sof %0d cycles after the axil_rst_n fall, %0s", lead, fall_name(parity));
+    $display("reset_take: %s", point);
+    restart_run();
+    program_set(0);
+    expect_register(STATUS, PENDING, 32'hF, OKAY);
+
+    @(posedge axil_clk);
+    repeat (parity) @(posedge clk);
+    fork
+      begin
+        repeat (8) @(posedge clk);
+        #(period_ns / 4.0);
+        axil_rst_n = 1'b0;
+        repeat (8) @(posedge clk);
+        #(period_ns / 2.0);
+        axil_rst_n = 1'b1;
+      end
+      begin
+        repeat (7 + lead) @(posedge clk);
+        #(period_ns / 4.0);
+        beat_limit = source_total;
+      end
+    join
+
+    // The commit is gone. A frame that has not started by the end of the
+    // staging writes must wait for the new commit.
+    expect_register(STATUS, 32'h0, 32'hF, OKAY);
+    stage_set(0);
+    started = request_index > 0;
+    write_register(CONTROL, COMMIT | IRQ_ENABLE, OKAY);
+
+    waited = 0;
+    while (result_index < result_total || request_index < request_total) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > FRAME_TIMEOUT) begin
+        fail($sformatf("%s: frame not done after %0d cycles, %0d of %0d read requests and %0d of %0d results",
+                       point, FRAME_TIMEOUT, request_index, request_total, result_index, result_total));
+        $finish;
+      end
+    end
+    repeat (300) @(posedge clk);
+    if (accepted != source_total || outstanding != 0) begin
+      fail($sformatf("%s: %0d of %0d source beats accepted, %0d read beats outstanding",
+                     point, accepted, source_total, outstanding));
+    end
+
+    // The set committed again is still pending, or was taken by this frame
+    expect_register(STATUS, started ? PENDING : SET_TAKEN, 32'hF, OKAY);
+    expect_register(FRAME_COUNT, 1, 32'hFFFF, OKAY);
+    if (irq !== !started) begin
+      fail($sformatf("%s: irq %b at the end of the frame", point, irq));
+    end
+    if (started) begin
+      $display("reset_take: set taken before the register reset");
+    end else begin
+      $display("reset_take: commit cleared, frame waited for the new commit");
+    end
+  endtask
+
+  task automatic run_reset_take();
+    logic started;
+    int taken;
+    int waited;
+    for (int parity = 0; parity < 2; parity++) begin
+      taken = 0;
+      waited = 0;
+      for (int lead = EARLIEST_SOF; lead <= LATEST_SOF; lead++) begin
+        take_point(lead, parity, started);
+        if (started) begin
+          taken = taken + 1;
+        end else begin
+          waited = waited + 1;
+        end
+      end
+
+      // Both outcomes, or the sweep missed the register reset
+      if (taken == 0 || waited == 0) begin
+        fail($sformatf("%s: %0d sweep points took the set and %0d waited", fall_name(parity), taken, waited));
+      end
+      $display("reset_take: %s: %0d points took the set before the register reset, %0d waited",
+               fall_name(parity), taken, waited);
+    end
+    $display("%s: %0d result words, %0d read requests, %0d source beats checked at each of %0d points",
+             test, result_total, request_total, source_total, 2 * (LATEST_SOF - EARLIEST_SOF + 1));
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
   initial begin
     string cases;
     if (!$value$plusargs("cases=%s", cases)) begin
@@ -948,6 +1069,7 @@ module armyworm_me_tb;
     data_gaps = 1'b0;
     error_request = -1;
     source_gaps = 1'b0;
+    restart = 1'b0;
     beat_limit = 0;
     result_gaps = 1'b0;
     jump = 1'b0;
@@ -985,9 +1107,9 @@ module armyworm_me_tb;
       "commit_timing": run_commit_timing();
       "short_frame": run_short_frame();
       "register_race": run_register_race();
-      "frame_change": run_stream(32'h0);
       "virus": run_virus();
       "search_time": run_search_time();
+      "reset_take": run_reset_take();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end

@@ -2,6 +2,7 @@
 module top_source_driver (
   input  logic         clk,
   input  logic         gaps,
+  input  logic         restart,
   input  int           beat_limit,
   output logic         src_valid,
   input  logic         src_ready,
@@ -37,7 +38,8 @@ module top_source_driver (
     src_sof = 1'b0;
   end
 
-  // A presented beat stays until it is taken, through a core reset too
+  // A presented beat stays until it is taken, through a core reset too.
+  // restart withdraws it and plays the stream again from beat 0.
   always @(posedge clk) begin
     lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
     next = accepted;
@@ -45,7 +47,11 @@ module top_source_driver (
       next = accepted + 1;
     end
     accepted <= next;
-    if (src_valid && !src_ready) begin
+    if (restart) begin
+      accepted <= 0;
+      src_valid <= 1'b0;
+      src_sof <= 1'b0;
+    end else if (src_valid && !src_ready) begin
       src_valid <= 1'b1;
     end else if (next < beat_limit && next < total && !(gaps && lfsr[4:3] == 2'b00)) begin
       src_valid <= 1'b1;
