@@ -15,16 +15,22 @@ set_clock_uncertainty -setup 25 [get_clocks {clk axil_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axil_clk}]
 
 # Test controls
-# Sign-off holds scan_en and test_mode low, as in operation. The flow leaves both free, so that the shift paths
-# through the scan muxes are timed and get their hold repair in the same run.
+# Sign-off holds scan_en and test_mode low, as in operation, and times scan_en in shift mode. The flow leaves both
+# free, so that the shift paths through the scan muxes and the scan_en network get their repair in the same run.
 if {[info exists ::SIGNOFF_MODE]} {
     # The top bench asserts both low at every clk edge (top_scan_monitor.test_controls_low).
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } else {
-    # Both pins are static while the clocks run, so the flow gives paths that start at them no cycle to meet.
-    # The top bench fails on any edge of either pin after reset (top_scan_monitor.test_controls_static).
-    set_false_path -from [get_ports {scan_en test_mode}]
+    # test_mode is static while the clocks run, so the flow gives paths that start at it no cycle to meet.
+    # The top bench fails on any edge of it after reset (top_scan_monitor.test_controls_static).
+    set_false_path -from [get_ports test_mode]
+    # scan_en changes only between shift and capture edges of the 10 ns shift clock, so its paths get five periods
+    # of their capture clock here, 4.2 ns on clk and 8.4 ns on axil_clk, with hold kept at the launching edge.
+    # The top bench fails on any scan_en edge after reset (top_scan_monitor.test_controls_static), and the top's
+    # shift simulation on any scan_en change less than five core periods before a clock edge.
+    set_multicycle_path -setup 5 -from [get_ports scan_en]
+    set_multicycle_path -hold 4 -from [get_ports scan_en]
 }
 
 # On-chip variation

@@ -13,7 +13,7 @@ set register_chain_output [get_ports {scan_out[34]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [concat $core_chain_inputs $register_chain_input]
 
 # The specification gives the scan ports no budget. They take the source pixels' 300 ps, since they share the south
-# edge, and the functional SDC gives their paths the shift period.
+# edge, and the functional SDC gives their paths the shift period. scan_en takes the same budget.
 set core [at_mean_arrival clk]
 set registers [at_mean_arrival axil_clk]
 
@@ -22,6 +22,10 @@ set_input_delay {*}$core -max 300 $core_chain_inputs
 set_input_delay {*}$core -min 0 $core_chain_inputs
 set_output_delay {*}$core -max 300 $core_chain_outputs
 set_output_delay {*}$core -min 0 $core_chain_outputs
+
+# Scan enable, timed in shift mode and by the flow
+set_input_delay {*}$core -max 300 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Register chain
 set_input_delay {*}$registers -max 300 $register_chain_input

@@ -10,8 +10,8 @@ create_clock -name axil_clk -period 10000 [get_ports axil_clk]
 set_clock_uncertainty -setup 25 [get_clocks {clk axil_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axil_clk}]
 
-# Shifting, with every clock gate open and both reset synchronizers bypassed
-set_case_analysis 1 [get_ports scan_en]
+# Test mode, with every clock gate open and both reset synchronizers bypassed. scan_en stays free, so that the
+# shift and capture paths and the scan_en network itself are timed.
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation
@@ -35,7 +35,7 @@ set reset_inputs [get_ports {rst_n axil_rst_n}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [concat [get_ports {clk axil_clk}] $core_inputs $register_inputs \
-    $reset_inputs]
+    $reset_inputs [get_ports scan_en]]
 set_load 4 [all_outputs]
 
 set core [at_mean_arrival clk]

@@ -15,7 +15,8 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # scan_en changes only between shift and capture edges, which come at the
 # 10 ns shift clock, so the flow gives its paths eleven core cycles (9.26 ns).
-# Sign-off holds scan_en constant in every mode and needs no such exception.
+# Sign-off times scan_en at the shift period in shift mode and needs no such
+# exception.
 # search_partition_tb.scan_enable_static fails on any scan_en edge in a
 # functional run, and scan_shift_tb.scan_enable_setup on a change less than
 # eleven core periods before a shift edge.

@@ -7,8 +7,8 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shifting, with every clock gate open
-set_case_analysis 1 [get_ports scan_en]
+# Test mode, with every clock gate open. scan_en stays free, so that the
+# shift and capture paths and the scan_en network itself are timed.
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation
