@@ -10,19 +10,21 @@ mode-decision block. Ports, registers and reset behaviour are specified in
 *Armyworm-ME interface*, and the floorplan, clocking and power plan in
 *Armyworm-ME specification*.
 
-The partition's views are built (``make partition-abstract``), the top's are
-not, since the top is not routed yet. Sizes and positions below are planned,
-and the views themselves are the reference once they exist.
+The hand-off views are built from the top's routed layout by ``make
+handoff``, and the present views are those of the layout recorded in
+``runs/armyworm_me_route9.rst``. Sizes and positions below are planned, and
+where they differ from the views, the views are the reference.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/``, taking the layout
-from the top's final database (``make top-final``), its LEF and Liberty models
-from ``make top-abstract``, and the parasitics, power and voltage maps from the
-sign-off runs of both levels. It fails while the top is not routed, which is
-the case today. The partition's LEF and Liberty models, from its final
-database, are built by ``make partition-abstract``.
+``make handoff`` builds the top through its ECO round and final stage
+(``make top-final``), the top's LEF and Liberty models (``make
+top-abstract``) and the partition's (``make partition-abstract``), and
+copies them into ``build/handoff/`` with the final netlists of both levels and
+the constraints. The parasitics, power and voltage maps are copied from the
+sign-off runs of both levels, so those runs must have been made on the same
+layouts, as ``make signoff`` does.
 
 .. list-table::
    :header-rows: 1
@@ -192,17 +194,24 @@ the chains and have no built-in self-test.
 Power
 -----
 
-The block has one supply net, ``VDD``, and one ground, ``VSS``. Bumps stand
-on a 50 um pitch over the L and none over the notch, with ``VDD`` and
-``VSS`` in a checkerboard. Each lands on the block's M9 straps, which are the
-supply pins of the LEF. With sites at 25 um plus multiples of 50 um from the
-block's origin, the L holds 84 bumps, 42 of each. The mode-decision block
-needs bumps of its own over the notch.
+The block has one supply net, ``VDD``, and one ground, ``VSS``. Bumps stand on
+a 50 um pitch over the L and none over the notch, with ``VDD`` and ``VSS`` in
+a checkerboard. Each lands on the block's M9 straps, which are the supply pins
+of the LEF. The bump grid is centred on the inner corner, so the notch edges
+fall midway between bump columns and rows. From the block's origin the sites
+stand at x = 38.15 + 50i um (i = 0 to 7) and y = 36.39 + 50j um (j = 0 to 13),
+except over the notch, where i is 4 or more and j is 7 or more. Each holds a
+16 um pad wholly over the L. A site carries ``VDD`` where i + j is even and
+``VSS`` where it is odd, so the bump at (38.15, 36.39) is ``VDD``. The L holds
+84 bumps, 42 of each, and ``flow/armyworm_me/bumps.toml`` lists their feed
+points on the M9 straps. The mode-decision block needs bumps of its own over
+the notch.
 
-At the virus load each partition draws about 29 mW in its SRAMs and 10 to
-15 mW in logic, so the eight partitions draw about 350 mW before the top's
-own logic, or about 0.5 A at 0.7 V. The sign-off power check gives the
-measured total.
+At the virus load the sign-off power check reads 650.67 mW for the whole
+block, about 0.93 A at 0.7 V, on the layout of ``e9df361``
+(``runs/armyworm_me_route6.rst``). Each partition takes 78.34 mW of it, the
+figure of the partition's own run on the layout of ``f139b0f``
+(``runs/search_partition_route5.rst``).
 
 Virus activity and IR maps
 --------------------------

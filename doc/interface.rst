@@ -58,17 +58,21 @@ What a reset of one domain alone does:
    * - ``rst_n`` low
      - All blocks in flight are dropped. Outstanding reads are dropped, and
        read data that arrives after the reset ends belongs to no request and
-       is never accepted because ``m_axi_rready`` stays low until the first
-       new burst. ``res_valid`` is low. The frame counter restarts at 0.
+       is never accepted, because ``m_axi_rready`` stays low until the clk
+       edge that completes the first new address handshake
+       (``m_axi_arvalid`` and ``m_axi_arready`` high) and rises only at that
+       edge. ``res_valid`` is low. The frame counter restarts at 0.
        After the reset the core drops source beats until the next ``src_sof``
        and waits there for a committed set.
      - Untouched. Registers keep their values. A set that is committed and
        not yet taken stays pending and is taken at the next ``src_sof``.
    * - ``axil_rst_n`` low
      - Untouched. The core finishes the frame it is on with the set it holds.
-       A frame start then waits until a new set is committed.
-     - Every register returns to its default, and a pending commit is
-       cleared. No access is accepted until the reset ends.
+       A frame start then waits until a new set is committed. When the reset
+       meets a take, the core either takes the whole committed set or finds
+       the commit cleared and waits at the frame start for the next commit.
+     - Every register but ``FRAME_COUNT`` returns to its default, and a
+       pending commit is cleared. No access is accepted until the reset ends.
 
 The memory fabric's port is reset with ``rst_n``. An implementation of the
 fabric must therefore drop its outstanding read data when ``rst_n`` falls.
@@ -185,12 +189,14 @@ arrival at the port registers, at the slow corner.
      - in
      - 1
      - 
-     - Scan shift enable
+     - Scan shift enable. Low in functional operation
    * - ``test_mode``
      - in
      - 1
      - 
-     - Clock gates open, reset synchronizers bypassed
+     - Clock gates open, reset synchronizers bypassed. Low in functional
+       operation, because with it high every gated register loads in every
+       cycle
    * - ``scan_in``, ``scan_out``
      - in, out
      - 35
@@ -267,7 +273,9 @@ Result link
 -----------
 
 Each block gives two result words, reference 0 first. Blocks leave in raster
-order of their frame, and frames in order.
+order of their frame, and frames in order. ``res_valid`` and ``res_data`` hold
+until ``res_ready`` takes the word, as in AXI4-Stream, and only a core reset
+withdraws a word that is offered.
 
 .. list-table:: Result word
    :header-rows: 1
@@ -310,7 +318,8 @@ The AXI4-Lite slave has one read and one write channel, each with one access
 at a time. A write needs ``AWVALID`` and ``WVALID`` together and completes
 both in one cycle. ``WSTRB`` is ignored, so every write is a full word.
 Address bits 1:0 are ignored. Unmapped addresses return SLVERR and read as
-0. All registers reset to 0.
+0. Bits outside the fields read as 0 and are ignored on write. Every register
+but ``FRAME_COUNT`` resets to 0.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +356,8 @@ Address bits 1:0 are ignored. Unmapped addresses return SLVERR and read as
    * - 0x14
      - ``FRAME_COUNT``
      - RO
-     - [15:0] frames started since the last core reset
+     - [15:0] frames started since the last core reset. ``axil_rst_n``
+       leaves it.
    * - 0x20, 0x40
      - ``REFn_BASE_LO``
      - RW
@@ -378,9 +388,10 @@ registers. Values outside the stated ranges are not supported.
      - Ignored as a whole, ``IRQ_ENABLE`` too, with SLVERR.
    * - A write to ``FRAME_COUNT``
      - Ignored, with OKAY.
-   * - The core takes the set in the same cycle as a W1C write to
-       ``STATUS``
-     - ``SET_TAKEN`` ends at 1. The new event wins over the clear.
+   * - A core event (set taken, source error or fetch error) reaches
+       ``STATUS`` in the same cycle as a W1C write that clears its bit
+     - The bit (``SET_TAKEN``, ``SOURCE_ERROR`` or ``FETCH_ERROR``) ends
+       at 1. The new event wins over the clear.
    * - A commit lands in the cycle in which the core reaches a frame's first
        block
      - The core sees ``PENDING`` from the next ``clk`` edge and takes the set
@@ -390,6 +401,42 @@ The core takes a set at every frame's first block: it copies the staged set
 into its own registers, clears ``PENDING``, sets ``SET_TAKEN`` and so raises
 ``irq`` when enabled. Software may write the next set as soon as ``PENDING``
 is 0.
+
+The core holds each event for two clk cycles, so exactly one ``axil_clk``
+edge samples it. The table below gives the latest edge at which the register
+changes, in clk cycles after the clk edge that accepts the beat at its port.
+It holds for a source beat that finds the source queue empty. A beat that
+waits in the queue shows that much later, whether behind beats held for a
+partition or, for a take, for the zero fill of a short frame or for a
+commit.
+
+.. list-table:: Core events in the registers
+   :header-rows: 1
+
+   * - Beat
+     - Register
+     - At most
+   * - A read beat whose response is not OKAY
+     - ``FETCH_ERROR`` set
+     - 3 clk cycles
+   * - A source beat that is dropped
+     - ``SOURCE_ERROR`` set
+     - 4 clk cycles
+   * - The ``src_sof`` beat that cuts a frame short
+     - ``SOURCE_ERROR`` set
+     - 4 clk cycles
+   * - The ``src_sof`` beat of a take
+     - ``FRAME_COUNT`` incremented
+     - 3 clk cycles
+   * - The ``src_sof`` beat of a take
+     - ``PENDING`` cleared, ``SET_TAKEN`` set, ``irq`` raised when enabled
+     - 5 clk cycles
+
+The core copies the set at the second clk edge after it accepts the ``src_sof``
+beat of a take. A read returns every register as it stands after the
+``axil_clk`` edge that accepts its address, except ``FRAME_COUNT``, which it
+returns as it stands one clk cycle later. ``FRAME_COUNT`` can therefore show
+a new frame while ``PENDING`` still reads 1.
 
 Predictor and window
 --------------------
