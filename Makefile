@@ -140,7 +140,7 @@ signoff:
 	bash scripts/signoff.sh
 
 # The project's own checks
-.PHONY: check-floorplan check-reset-x check-scan-shift
+.PHONY: check-floorplan check-reset-x check-scan-shift check-scan-shift-partition
 check-floorplan: partition-place
 	DATABASE=$(PARTITION)/place.odb openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(PARTITION)/check_floorplan.log | grep -E "^(pass|FAIL|FLOORPLAN)"
 	grep -q "^FLOORPLAN CHECK PASS" $(PARTITION)/check_floorplan.log
@@ -148,7 +148,10 @@ check-floorplan: partition-place
 check-reset-x:
 	bash scripts/check_reset_x.sh
 
-check-scan-shift: partition-place
+# Scan shift at both levels, the top's in flow/checks.mk
+check-scan-shift: check-scan-shift-partition check-scan-shift-top
+
+check-scan-shift-partition: partition-place
 	bash scripts/check_scan_shift.sh search_partition $(PARTITION)/place.odb $(PARTITION)/scan_chains.txt
 
 include flow/checks.mk

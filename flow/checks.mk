@@ -1,5 +1,5 @@
-# The project's own checks of the built levels: SLVT share, top channels, flat timing, core clock skew and the
-# IR drop in each partition instance.
+# The project's own checks of the built levels: SLVT share, top channels, flat timing, core clock skew, the
+# IR drop in each partition instance and the top's scan shift.
 # They read what the flow has built and start no stage, so a database, netlist or SPEF that is missing fails them.
 
 CHECKS := build/checks
@@ -74,3 +74,15 @@ check-instance-ir:
 	  $(INSTANCE_IR_PARTITION_RUN) > $(CHECKS)/instance_ir.log 2>&1 || true
 	@grep -E "^(top|partition|supply|note|pass|FAIL|INSTANCE IR)" $(CHECKS)/instance_ir.log || tail -20 $(CHECKS)/instance_ir.log
 	@grep -q "^INSTANCE IR CHECK PASS" $(CHECKS)/instance_ir.log
+
+# Scan shift through the top's 35 chains, with the partition's netlist in each of its eight instances. make signoff
+# names both final databases.
+SCAN_TOP_DB ?= $(CHECK_TOP_DB)
+SCAN_PARTITION_DB ?= $(CHECK_PARTITION_DB)
+
+.PHONY: check-scan-shift-top
+check-scan-shift-top:
+	@test -n "$(SCAN_TOP_DB)" || { echo "SCAN SHIFT FAIL: the top has no database"; exit 1; }
+	@test -n "$(SCAN_PARTITION_DB)" || { echo "SCAN SHIFT FAIL: the partition has no database"; exit 1; }
+	bash scripts/check_scan_shift.sh armyworm_me $(SCAN_TOP_DB) build/armyworm_me/scan_chains.txt \
+	  $(SCAN_PARTITION_DB) build/search_partition/scan_chains.txt

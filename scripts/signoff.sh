@@ -13,7 +13,9 @@ step top_build make --no-print-directory top-final top-abstract
 step top_signoff signoff run signoff/armyworm_me.toml -j "$jobs" --out build/signoff/armyworm_me
 
 step floorplan make --no-print-directory check-floorplan
-step scan_shift make --no-print-directory check-scan-shift
+step scan_shift make --no-print-directory check-scan-shift-partition
+step scan_shift_top make --no-print-directory check-scan-shift-top \
+  SCAN_TOP_DB=build/armyworm_me/final.odb SCAN_PARTITION_DB=build/search_partition/final.odb
 step reset_x make --no-print-directory check-reset-x
 step slvt make --no-print-directory check-slvt
 step channels make --no-print-directory check-channels

@@ -23,7 +23,7 @@ load_ff = 4
 # The specification gives the scan ports no budget. They take the source
 # pixels' 300 ps, since they share the south edge.
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*", "scan_out*", "scan_en"]
 input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
 

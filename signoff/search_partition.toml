@@ -68,7 +68,7 @@ needs = ["build/search_partition/synth.v", "build/search_partition/floorplan.odb
 [[fault]]
 name = "broken_chain"
 build = "openroad -exit -no_init tests/faults/scan_broken_chain.tcl"
-command = "make check-scan-shift"
+command = "make check-scan-shift-partition"
 says = "SCAN SHIFT FAIL"
 # make takes each stage as built only with every stage database before it
 needs = ["build/search_partition/synth.v", "build/search_partition/floorplan.odb", "build/search_partition/pdn.odb",

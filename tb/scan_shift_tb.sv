@@ -2,6 +2,8 @@
 // The netlist's top is named by the SCAN_TOP macro; chain lengths come as
 // plusargs len0, len1 and so on. Every SDFH stage inverts, so a chain of
 // length L returns its input L cycles later, inverted when L is odd.
+// SCAN_ENABLE_PERIODS is the number of capture periods that the level's flow
+// gives scan_en paths.
 `timescale 1ns/1ps
 
 module scan_shift_tb;
@@ -12,6 +14,11 @@ module scan_shift_tb;
 `else
   localparam int REGISTER_CHAIN = -1;
 `endif
+`ifdef SCAN_ENABLE_PERIODS
+  localparam int ENABLE_PERIODS = `SCAN_ENABLE_PERIODS;
+`else
+  localparam int ENABLE_PERIODS = 11;
+`endif
 
   // Functional periods (ns) that the multicycle exceptions count in
   localparam real CORE_PERIOD = 0.8417;
@@ -20,7 +27,7 @@ module scan_shift_tb;
   localparam real STROBE = 9.0;
 
   logic clk = 1'b0;
-  logic scan_en = 1'b1;
+  logic scan_en = 1'b0;
   logic test_mode = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
@@ -29,7 +36,7 @@ module scan_shift_tb;
   int longest;
   int errors;
   int checked;
-  logic [CHAINS-1:0] applied [0:4095];
+  logic [CHAINS-1:0] applied [];
   logic [CHAINS-1:0] word;
   logic [CHAINS-1:0] applied_last = '0;
   logic expected;
@@ -90,15 +97,25 @@ module scan_shift_tb;
     applied_last = scan_in;
   end
 
-  // A scan_en change reaches the flops within eleven core periods, and a
-  // scan_in change within five periods of its chain's clock
+  // A scan_en change reaches the flops within ENABLE_PERIODS periods of
+  // their clock, and a scan_in change within five periods of its chain's
+  // clock. Both clocks come from clk here, so an edge of clk is also one of
+  // axil_clk.
   always @(posedge clk) begin
-    scan_enable_setup: assert ($realtime - enable_change >= 11.0 * CORE_PERIOD)
+    scan_enable_setup: assert ($realtime - enable_change >= ENABLE_PERIODS * CORE_PERIOD)
       else begin
         spacing_errors++;
         $display("SCAN SHIFT FAIL: scan_en changed %0.3f ns before the shift edge at %0.3f ns",
                  $realtime - enable_change, $realtime);
       end
+    if (REGISTER_CHAIN >= 0) begin
+      scan_enable_register_setup: assert ($realtime - enable_change >= ENABLE_PERIODS * REGISTER_PERIOD)
+        else begin
+          spacing_errors++;
+          $display("SCAN SHIFT FAIL: scan_en changed %0.3f ns before the axil_clk edge at %0.3f ns",
+                   $realtime - enable_change, $realtime);
+        end
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
       scan_in_setup: assert ($realtime - input_change[chain] >= 5.0 * capture_period(chain))
         else begin
@@ -124,6 +141,11 @@ module scan_shift_tb;
         longest = length[chain];
       end
     end
+    applied = new[longest + 66];
+
+    // Shift mode, well ahead of the first shift edge
+    #1;
+    scan_en = 1'b1;
 
     // New data 1 ns after each shift edge, scan_out read 1 ns before the next
     scan_in = CHAINS'($urandom) ^ (CHAINS'($urandom) << 16);
