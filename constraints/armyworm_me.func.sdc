@@ -30,7 +30,9 @@ if {[info exists ::SIGNOFF_MODE]} {
     # The top bench fails on any scan_en edge after reset (top_scan_monitor.test_controls_static), and the top's
     # shift simulation on any scan_en change less than five core periods before a clock edge.
     set_multicycle_path -setup 5 -from [get_ports scan_en]
-    set_multicycle_path -hold 4 -from [get_ports scan_en]
+    # Hold counted in capture periods too, since scan_en's delay is given on clk and some of its registers are on
+    # axil_clk. Counted in launch periods, the hold check of an axil_clk register stayed 3.4 ns after the launch.
+    set_multicycle_path -hold -end 4 -from [get_ports scan_en]
 }
 
 # On-chip variation
