@@ -67,6 +67,12 @@ proc net_connections {} {
     return $nets
 }
 set connections [net_connections]
+set wired {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set wired [$net getName] 1
+    }
+}
 
 # Clocks first (clock_eco.tcl), since the repairs below time the data paths against them: each register feed padded
 # or unpadded by whole stages so that the late arrivals of the top's registers and the partitions' span as little as
@@ -104,7 +110,9 @@ report_port_registers clk SS "after the clock changes"
 source flow/armyworm_me/fastroute.tcl
 top_route_settings
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -skip_last_gasp
+# No buffer removal: on the extracted top of 4cef193 it took out 33 buffers on the long spine wires and left setup
+# at -224.9 ps at SS from -152.8 ps (-136.7 ps without it, on the same database)
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
 # Delay cells for hold, as at the clock tree (cts.tcl)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
@@ -137,25 +145,23 @@ proc worst_at {pin side {through 0}} {
 }
 # Data input pins of the worst hold path into pin, from the endpoint back to the start
 proc hold_path_inputs {pin} {
-    set worst ""
+    # A path is read out before the next search: find_timing_paths frees the paths of the search before it.
+    set inputs {}
     set worst_slack 1e9
     foreach scene $::corners {
         foreach path [find_timing_paths -to $pin -path_delay min -scenes $scene -group_path_count 1] {
-            if {[get_property $path slack] < $worst_slack} {
-                set worst_slack [get_property $path slack]
-                set worst $path
+            if {[get_property $path slack] >= $worst_slack} {
+                continue
             }
-        }
-    }
-    if {$worst eq ""} {
-        return [list $pin]
-    }
-    # The first point is the path's start (a register's clock pin or a port), never a place for a delay cell
-    set inputs {}
-    foreach point [lrange [get_property $worst points] 1 end] {
-        set point_pin [get_property $point pin]
-        if {[get_property $point_pin direction] eq "input"} {
-            set inputs [linsert $inputs 0 $point_pin]
+            set worst_slack [get_property $path slack]
+            # The first point is the path's start (a register's clock pin or a port), never a place for a delay cell
+            set inputs {}
+            foreach point [lrange [get_property $path points] 1 end] {
+                set point_pin [get_property $point pin]
+                if {[get_property $point_pin direction] eq "input"} {
+                    set inputs [linsert $inputs 0 $point_pin]
+                }
+            }
         }
     }
     if {![llength $inputs]} {
@@ -239,7 +245,7 @@ check_placement -verbose
 # joins the buffer's two nets, and the clock step rewires register feeds; such a kept net's wire then ends at pins
 # that are no longer on it, or misses pins that are. Counted here as "rewired".
 set touched {}
-set counts {new 0 rewired 0 moved 0}
+set counts {new 0 rewired 0 unwired 0 moved 0}
 set after [net_connections]
 dict for {name pins} $after {
     if {![dict exists $connections $name]} {
@@ -250,6 +256,12 @@ dict for {name pins} $after {
     if {[dict get $connections $name] ne $pins} {
         dict set touched $name rewired
         dict incr counts rewired
+        continue
+    }
+    # A delay cell tried and removed again by the hold loop leaves its net with the same pins and no wire.
+    if {[dict exists $wired $name] && [[$block findNet $name] getWire] eq "NULL"} {
+        dict set touched $name unwired
+        dict incr counts unwired
         continue
     }
     foreach pin $pins {
@@ -266,8 +278,8 @@ dict for {name pins} $after {
         }
     }
 }
-puts "ECO: nets touched: [dict get $counts new] new, [dict get $counts rewired] rewired, [dict get $counts moved] on a\
-    new, resized or moved cell"
+puts "ECO: nets touched: [dict get $counts new] new, [dict get $counts rewired] rewired, [dict get $counts unwired]\
+    without their wire, [dict get $counts moved] on a new, resized or moved cell"
 
 # The touched nets get guides of their own from a global route in which every other net is held special, so that
 # FastRoute skips it and its guides stay in the database, as in the trunk-first route (fastroute.tcl). The held
