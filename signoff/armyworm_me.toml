@@ -158,6 +158,14 @@ to = ["u_axil_reset.gate_stages", "u_axil_reset.logic_stages"]
 modes = ["func"]
 reason = "the register reset pin: asserted at once, released through the two-stage synchronizer of its own domain"
 
+# In shift mode test_mode bypasses both synchronizers, so each reset pin reaches its domain's registers directly.
+# The pins are held steady while the chains shift, and the shift SDC bounds their paths to one shift period.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "reset pins in shift mode: the synchronizers are bypassed by test_mode and the pins are held steady while the chains shift"
+
 [[crossing]]
 scheme = "static"
 from = ["g_partition[*].u_partition.res_data[63]"]
