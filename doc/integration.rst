@@ -152,7 +152,37 @@ its rising edges on every other rising edge of ``clk``. The two clocks are
 timed as related clocks and their crossings inside the block have no
 synchronizers, so the chip must bring both to our pins with their rising
 edges aligned. Any offset between the two pins adds directly to the skew of
-the crossing paths.
+the crossing paths. ``axil_clk`` may arrive early by at most the smaller of
+the setup slack from ``clk`` into ``axil_clk`` and the hold slack from
+``axil_clk`` into ``clk``, and late by at most the smaller of the other two.
+The top's sign-off on the layout of ``runs/armyworm_me_route9.rst`` gives
+these slacks at zero offset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, ``clk`` to ``axil_clk``
+     - Hold, ``clk`` to ``axil_clk``
+     - Setup, ``axil_clk`` to ``clk``
+     - Hold, ``axil_clk`` to ``clk``
+     - Allowed offset of ``axil_clk``
+   * - SS
+     - 36.1 ps
+     - 105.7 ps
+     - -49.3 ps
+     - 93.6 ps
+     - none: the crossing into the set copy's clock gate misses setup
+   * - FF
+     - 484.9 ps
+     - 17.8 ps
+     - 267.4 ps
+     - 57.8 ps
+     - 57.8 ps early to 17.8 ps late
+
+At SS ``axil_clk`` may be at most 36.1 ps early, and the crossing from
+``PENDING`` into the set copy's clock gate needs it at least 49.3 ps early, so
+no offset is allowed until that path meets setup.
 
 Inside the block every ``clk`` register of both levels sees one insertion
 delay, and the block's own skew is at most 100 ps. The Liberty views give the

@@ -389,7 +389,20 @@ so their figures are estimates.
      - 0 router markers after the route stage's eight passes
      - 2 LVS shorts, clock slew 62.9 ps at TT, 39 slew pins; skew through the hierarchy 107.7 ps; partition IR fed at
        the top's vias 0.397%
+   * - ``armyworm_me_route9``
+     - both
+     - both levels from an empty build: the set copied at the take's edge (``abeb643``), ``scan_en`` timed in the
+       flow and in shift mode (``a81d432``), the ECO round without buffer removal (``5b042d3``); partition SIGNOFF
+       PASS again (``b47b42f``)
+     - -122.3 ps (sign-off; -136.7 ps on the ECO round's timer)
+     - -4,234 ps (sign-off, 83 endpoints)
+     - -18.3 ps SS, -17.3 ps FF (sign-off)
+     - not read in this build's logs
+     - 0 router markers after the route stage, 7 after the ECO route; 987 routing rule violations and 630 DRC
+       markers in sign-off
+     - 7 LVS shorts, 20 slew pins, clock checks met, IR 1.80%/1.72%, 651.16 mW; skew through the hierarchy
+       112.0 ps; top scan shift wrong on chain 33
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` (the partition's run of
-``search_partition_route5`` and the top's whole runs of ``armyworm_me_route5`` and ``armyworm_me_route6``), not by
+``search_partition_route5`` and both levels' whole runs of ``armyworm_me_route9``), not by
 hand.

@@ -16,64 +16,70 @@ cells coloured by unit (runs/search_partition_place.rst).*
 
 ## Status
 
-The design is **not signed off**: the partition is, the top is not.
+The design is **not signed off**: the partition is, the top is not. Both
+levels were rebuilt from an empty build folder on this checkout; the figures
+below come from that build, whose top layout is that of commit `5b042d3`
+(runs/armyworm_me_route9.rst), unless a row names another.
 
 **The partition `search_partition` is signed off**: its whole `signoff run`
-on commit `bc41727` (the layout of `f139b0f`, rebuilt at `90851e1`) ends in
-SIGNOFF PASS, 30 checks, with setup +3.6 ps and hold +1.8 ps over every
-corner and both modes, clock skew 60.0 ps and no router or DRC violation
-(runs/search_partition_route5.rst). Its IR run is now fed only at the 399
-points a rail where the top's M7 straps via down onto its M6 pins, for the
-worst-placed instance, and reads 0.397% on VDD and 0.353% on VSS against
-0.4% (review finding S5, runs/armyworm_me_route8.rst).
+on commit `b47b42f` ends in SIGNOFF PASS, 29 checks, with setup +3.6 ps and
+hold +1.8 ps over every corner and both modes, clock skew 60.0 ps, no router
+or DRC violation, and IR 0.397% on VDD and 0.353% on VSS against 0.4%, fed
+only at the 399 points a rail where the top's M7 straps via down onto its M6
+pins. Shift mode now times `scan_en` (setup +7.17 ns at SS, hold met).
 
-**The top** was rebuilt from its grid stage at commit `45e30b3` with the ECO
-round of `ca2e44c` (runs/armyworm_me_route8.rst). Its grid has one more M7
-pair at each column's outer edge, placement puts the port buffers back after
-removing the synthesis buffers, and the ECO round extracts in a session of
-its own, so that the nets that it keeps keep the router's patches, routes
-again the nets that it touches and the kept nets over the cells that it
-changes, and checks every other net's wire against the routed database. The
-route stage ended with no router marker (15,886 after the first of eight
-passes). The ECO round's own timer reads setup -38.3 ps at SS and hold +10.6 ps at SS and +5.2 ps at FF after its repairs (-87.1, +10.7 and -9.9 ps on the layout of `cc8b7e7`), and its route of the 4,520 nets that it touched or freed left 4 router markers, with every kept net's wire the same as in the routed database. A sign-off run of the timing, LVS and clock groups on this layout reads setup -58.5 ps at SS (8 endpoints, inside the dispatcher), hold -17.1 ps at FF (3 endpoints) and met at SS, slew over 320 ps on 39 pins, clock slew 62.9 ps at TT against 60 ps, 2 LVS shorts (16 on `cc8b7e7`) and every port buffered (37 ports without a buffer on `cc8b7e7`); `make check-skew` reads 107.7 ps through the hierarchy against 100 ps (125.1 ps on `e9df361`) and `make check-slvt` 15.9% at the top. Its routing check reads 1,033 rule violations (25,297 on `cc8b7e7`, none of them Min Area now), mostly corner and end-of-line spacing in the spine, and DRC, IR, power, flat timing, the instance IR sums and the hand-off views were not run on it (runs/armyworm_me_route8.rst).
-
-The partition's figures below come from its passing sign-off run, the top's
-from its sign-off runs on the layouts of `cc8b7e7` and `e9df361`; the status above gives the present layout's. The RTL was frozen at commit `0eb1729`; one change since, for a
-failing test, is described in `doc/plan.rst` (RTL freeze).
+**The top** was built from synthesis with the dispatcher's set copy at the
+take's edge (`abeb643`), `scan_en` timed by its flow and in shift mode
+(`4cef193`, `a81d432`) and the ECO round of `5b042d3`. The route stage ended
+with no router marker, and the ECO round's route left 7, with every kept
+net's wire as routed. Its whole sign-off run on this layout reads setup
+-122.3 ps at SS (83 endpoints, `src_valid` into a dispatcher port register,
+and `PENDING` into the set copy's clock gate at -49.3 ps), hold -18.3 ps at
+SS and -17.3 ps at FF (1 and 4 endpoints), slew over 320 ps on 20 pins, 7 LVS
+shorts at the ECO route's markers, and a crossings failure in shift mode for
+want of an entry for the reset pins, which test mode bypasses (the entry is
+now in `signoff/armyworm_me.toml`, and the check passes with it when run alone). The clock
+checks now pass (clock slew and port-register skew), IR reads 1.80% on VDD
+and 1.72% on VSS against 2.0%, and `scan_en` meets setup and hold in shift
+mode at SS and FF. Its routing check reads 987 rule violations (1,033 before), corner and end-of-line spacing in the spine and near the inner corner, and DRC 630 markers of the same kind in rules that stock blocks keep; their cause was not read. The project's own checks on it: flat
+setup -111.4 ps and hold -37.6 ps at SS and -25.4 ps at FF
+(`make check-flat-timing`), skew through the hierarchy 112.0 ps against
+100 ps (`make check-skew`), SLVT 16.2% at the top and 19.8% in the partition,
+17 channels of at most 12 um, IR in each partition instance 1.190% against 3% (`make check-instance-ir`), and the scan shift through the top's 35 chains with the partitions inside (`make check-scan-shift-top`) wrong on 34 of 65,662 bits, all on chain 33, on the final layout (every chain right on the placed database). `make handoff` built the views from this layout and both sign-off runs.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off, +3.6 ps (`f139b0f`, repeated on `bc41727`); top in sign-off -6.1 ps on the layout of `cc8b7e7` (2 endpoints, `m_axi_rdata[248]` into the fetch unit) and -66.0 ps on that of `e9df361`; on the present layout (`45e30b3` with the ECO of `ca2e44c`) -58.5 ps in sign-off (8 endpoints inside the dispatcher) | runs/search_partition_route5.rst, runs/armyworm_me_route7.rst, runs/armyworm_me_route8.rst |
-| Hold at SS and FF | 0 ps | partition in sign-off met at every corner in both modes, +1.8 ps; top in sign-off -7.3 ps at SS and -14.1 ps at FF on the layout of `cc8b7e7` (`src_sof` into a dispatcher port register); on the present layout met at SS and -17.1 ps at FF in sign-off (3 endpoints); flat -3.8 ps at SS and -12.9 ps at FF on `e9df361` | same records |
-| Slew | 320 ps at SS (Liberty); clock 60 ps | partition in sign-off met, clock slew 24.3 ps; top in sign-off 39 pins over at SS and clock slew 62.9 ps at TT on the present layout, 10 pins and 60.5 ps on that of `cc8b7e7` (33 pins on `e9df361`), capacitance met | runs/armyworm_me_route7.rst |
+| Core clock, setup at SS | 841.7 ps, WNS >= 0 | partition met in sign-off, +3.6 ps; top -122.3 ps in sign-off (83 endpoints) | runs/armyworm_me_route9.rst |
+| Hold at SS and FF | 0 ps | partition met at every corner in both modes, +1.8 ps; top -18.3 ps at SS and -17.3 ps at FF in sign-off; flat -37.6 ps at SS and -25.4 ps at FF | runs/armyworm_me_route9.rst |
+| Slew | 320 ps at SS (Liberty); clock 60 ps | partition met, clock slew 24.3 ps; top 20 pins over at SS, clock slew met, capacitance met | runs/armyworm_me_route9.rst |
 | Uncertainty | 25 ps setup, 8 ps hold | in the SDCs of both modes | constraints/ |
-| Port budgets | fetch 380, source 300, results 335, AXI4-Lite 840 ps | in the SDC through `at_mean_arrival`, met at placement | runs/armyworm_me_srcport.rst |
-| Partition utilization | 53% | 51.8% routed (`f139b0f`, sign-off's figure) | runs/search_partition_route5.rst |
-| Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`, `90851e1` and `e9df361`); the global route of `7d17a68` has no overflow (2,036 on the build before), and that of `90851e1` 6 gcells of M6 one track over | runs/armyworm_me_route5.rst, runs/armyworm_me_route4.rst |
-| SLVT share | at most 28% a level | partition 19.8% of 27,403 cells, top 15.9% on the present layout, 17.4% of 36,255 cells on `e9df361` (`make check-slvt`) | runs/armyworm_me_route6.rst |
-| Clock skew through the hierarchy | 100 ps | over: 107.7 ps at SS on the present layout (`make check-skew`; the top's registers 782.0 to 865.5 ps, the partitions' 757.8 to 845.3 ps); 125.1 ps at SS on the layout of `e9df361`: the top's own registers span 741.1 to 823.8 ps, the partitions' 698.7 to 784.4 ps; 128.9 ps on `90851e1` | runs/armyworm_me_route6.rst |
-| Static IR at the virus power | partition 0.4%, top 2.0% | partition 0.397% on VDD and 0.353% on VSS in sign-off, fed only at the top's M6-to-M7 vias (`bc41727`; 0.26% fed over its whole pins); top met in sign-off on the layout of `e9df361`, 1.35% on VDD and 1.45% on VSS | runs/armyworm_me_route8.rst, runs/armyworm_me_route6.rst |
+| Port budgets | fetch 380, source 300, results 335, AXI4-Lite 840 ps | in the SDC through `at_mean_arrival`; port-register skew met in sign-off | runs/armyworm_me_route9.rst |
+| Partition utilization | 53% | 51.8% routed (sign-off's figure) | runs/search_partition_route5.rst |
+| Top channels | at most 12 um | 17 channels, none over 12.0 um (`make check-channels`) | runs/armyworm_me_route9.rst |
+| SLVT share | at most 28% a level | partition 19.8%, top 16.2% (`make check-slvt`) | runs/armyworm_me_route9.rst |
+| Clock skew through the hierarchy | 100 ps | over: 112.0 ps at SS (`make check-skew`; the top's registers 895.8 to 971.6 ps, the partitions' 859.6 to 957.3 ps) | runs/armyworm_me_route9.rst |
+| Static IR at the virus power | partition 0.4%, top 2.0% | partition 0.397% on VDD and 0.353% on VSS, fed at the top's vias; top 1.80% on VDD and 1.72% on VSS | runs/armyworm_me_route9.rst |
 | Search of one block, two references | 4,800 cycles | 4,335 cycles (`FIGURE search_cycles`) | partition bench, `test=virus` |
 | Block rate | one per 600 cycles | 389 cycles a block (`FIGURE cycles_per_block`) | top bench, `test=virus` |
-| Partition size | about 25,000 cells | 24,427 synthesized at CANDIDATES 6 since the RTL change of `doc/plan.rst` (24,457 before; 29,070 at 8) | runs/search_partition_place.rst, runs/search_partition_route4.rst |
+| Partition size | about 25,000 cells | 24,427 synthesized at CANDIDATES 6 | runs/search_partition_place.rst |
 
 What is closed: the specification (`doc/`), the reference model, the full
 RTL, both self-checking benches (with line and branch coverage and mutants
 passing at both levels, and assertions behind every timing exception inside
 one clock), constraints by mode, synthesis, floorplan, power grid, scan
 stitching, placement and clock tree of both levels, the whole partition to
-its signed-off layout and views (SIGNOFF PASS on `bc41727`), the top's
-detailed route without a router marker, an ECO round that keeps the
-untouched wires as routed, and the project's own checks: floorplan and scan
-targets, scan shift, four-state reset, SLVT share and channel widths. The
-IR sum in each partition instance (`make check-instance-ir`) is written but
-not yet run on the present layout.
+its signed-off layout and views, the top's route and ECO round, and the
+project's own checks: floorplan and scan targets, the partition's scan shift,
+four-state reset, SLVT share, channel widths and the IR in each instance.
 
-What is open: sign-off of the top as now built: setup at SS (-58.5 ps), hold at FF (-17.1 ps), slew (39 pins), clock slew at TT (62.9 ps), 2 LVS shorts, 1,033 routing rule violations, the skew through the hierarchy (107.7 ps), and DRC, IR, power, flat timing (last run on `e9df361`) and the instance IR sums, not yet run on it. Three surviving mutants of the top bench, which change
-no port for any input that the interface allows, and two of the partition
-bench, which move only the end of a search (`doc/plan.rst`). `make handoff`
-last ran on the layout of `e9df361`, so its views are not those of the
-present layout. The open items stand in `signoff/pending`.
+What is open, all at the top: setup at SS (-122.3 ps) and hold (-18.3 ps at
+SS, -17.3 ps at FF), slew (20 pins), 7 LVS shorts, 987 routing rule violations and 630 DRC markers, the top's scan shift on chain 33, the skew
+through the hierarchy (112.0 ps), flat timing, and the sign-off's crossings
+check in shift mode until its run with the new entry lands in a whole run.
+Three surviving mutants of the top bench, which change no port for any input
+that the interface allows, and two of the partition bench, which move only
+the end of a search (`doc/plan.rst`). The open items stand in
+`signoff/pending`.
 
 ## Building and testing
 
