@@ -237,11 +237,10 @@ except over the notch, where i is 4 or more and j is 7 or more. Each holds a
 points on the M9 straps. The mode-decision block needs bumps of its own over
 the notch.
 
-At the virus load the sign-off power check reads 650.67 mW for the whole
-block, about 0.93 A at 0.7 V, on the layout of ``e9df361``
-(``runs/armyworm_me_route6.rst``). Each partition takes 78.34 mW of it, the
-figure of the partition's own run on the layout of ``f139b0f``
-(``runs/search_partition_route5.rst``).
+At the virus load the sign-off power check reads 651.16 mW for the whole
+block, about 0.93 A at 0.7 V, on the layout of ``5b042d3``
+(``runs/armyworm_me_route9.rst``). Each partition takes 78.34 mW of it, the
+figure of the partition's own sign-off run of the same build.
 
 Virus activity and IR maps
 --------------------------
