@@ -224,8 +224,11 @@ level and its ``+test`` name, with partition for the testbench
      - Internal resets come from the synchronizer's logic output, which is
        synchronized on both edges, so the register domain clears
        ``PENDING`` and the whole set at one ``axil_clk`` edge. The core copies
-       the set at the ``clk`` edge that decides the take, where it also sees
-       ``PENDING``, so it copies either the whole set or none of it. With
+       the take on a ``clk`` register of ``PENDING`` and the register
+       domain's reset, and copies the set one edge later. The register
+       domain clears only at the ``axil_clk`` edge after its reset goes low,
+       two ``clk`` edges later, so the core copies either the whole set or
+       none of it. With
        none, the frame start waits for the next commit. The asynchronous gate
        output only blocks port handshakes.
      - top ``reset_take``, which sweeps the ``src_sof`` beat against the

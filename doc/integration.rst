@@ -155,8 +155,8 @@ edges aligned. Any offset between the two pins adds directly to the skew of
 the crossing paths. ``axil_clk`` may arrive early by at most the smaller of
 the setup slack from ``clk`` into ``axil_clk`` and the hold slack from
 ``axil_clk`` into ``clk``, and late by at most the smaller of the other two.
-The top's sign-off on the layout of ``runs/armyworm_me_route9.rst`` gives
-these slacks at zero offset:
+The top's sign-off on the layout of ``runs/armyworm_me_route9.rst`` (commit
+``5b042d3``) gives these slacks at zero offset:
 
 .. list-table::
    :header-rows: 1
@@ -180,9 +180,11 @@ these slacks at zero offset:
      - 57.8 ps
      - 57.8 ps early to 17.8 ps late
 
-At SS ``axil_clk`` may be at most 36.1 ps early, and the crossing from
-``PENDING`` into the set copy's clock gate needs it at least 49.3 ps early, so
-no offset is allowed until that path meets setup.
+That layout carries the take logic of its commit, in which ``PENDING``
+reached the set copy's clock gate through the take in one ``clk`` cycle and
+missed setup at SS. The present RTL takes ``PENDING`` into a ``clk`` register
+first, and its layout has not yet been signed off, so this table is not yet
+measured for it. Until it is, no offset between the two clocks is allowed.
 
 Inside the block every ``clk`` register of both levels sees one insertion
 delay, and the block's own skew is at most 100 ps. The Liberty views give the

@@ -394,8 +394,9 @@ registers. Values outside the stated ranges are not supported.
        at 1. The new event wins over the clear.
    * - A commit lands in the cycle in which the core reaches a frame's first
        block
-     - The core sees ``PENDING`` from the next ``clk`` edge and takes the set
-       then, one cycle later. No block is issued with the old set.
+     - The core sees ``PENDING`` from the second ``clk`` edge after the
+       commit's ``axil_clk`` edge and takes the set then, two cycles later.
+       No block is issued with the old set.
 
 The core takes a set at every frame's first block: it copies the staged set
 into its own registers, clears ``PENDING``, sets ``SET_TAKEN`` and so raises
@@ -432,7 +433,7 @@ commit.
      - ``PENDING`` cleared, ``SET_TAKEN`` set, ``irq`` raised when enabled
      - 5 clk cycles
 
-The core copies the set at the second clk edge after it accepts the ``src_sof``
+The core copies the set at the third clk edge after it accepts the ``src_sof``
 beat of a take. A read returns every register as it stands after the
 ``axil_clk`` edge that accepts its address, except ``FRAME_COUNT``, which it
 returns as it stands one clk cycle later. ``FRAME_COUNT`` can therefore show

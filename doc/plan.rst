@@ -768,13 +768,20 @@ time 0 in all 22 runs (``runs/armyworm_me_route2.rst``). That change drives
 no logic, and it took the partition's synthesis from 24,457 to 24,427 cells
 (``runs/search_partition_route4.rst``).
 
-The dispatcher copies the committed set at the ``clk`` edge that decides the
-take (``rtl/dispatcher.sv``), where it copied it one edge later before. The
-top bench's ``reset_take`` run failed on the earlier RTL: with ``axil_rst_n``
-falling three cycles before the ``src_sof`` beat, the register domain cleared
-``PENDING`` and the staged set at the take's edge, the core copied the cleared
-set, and its first read went to address 0 instead of the reference base
-(``runs/armyworm_me_route9.rst``).
+The dispatcher decides a take on a ``clk`` register, ``set_offered``, that
+samples ``PENDING`` together with the register domain's own reset
+(``rtl/dispatcher.sv``), and copies the set one edge after the take. The
+register domain clears ``PENDING`` and the staged set only at the
+``axil_clk`` edge after its reset goes low, two ``clk`` edges later, so both
+the take and the copy come before any such clear. The top bench's
+``reset_take`` run failed on the RTL of the freeze, which took ``PENDING``
+into the take directly: with ``axil_rst_n`` falling three cycles before the
+``src_sof`` beat, the register domain cleared ``PENDING`` and the staged set
+at the take's edge, the core copied the cleared set, and its first read went
+to address 0 instead of the reference base (``runs/armyworm_me_route9.rst``).
+No register-domain signal reaches the take logic or a clock gate's enable:
+``PENDING`` goes only into ``set_offered`` and ``start_open``, each through
+one AND gate, and the staged set straight into the core's copy.
 
 Planned figures
 ---------------

@@ -261,6 +261,7 @@ module armyworm_me (
     .src_data             (src_data),
     .src_sof              (src_sof),
     .set_pending          (set_pending),
+    .register_rst_n       (axil_logic_rst_n),
     .staged_width_blocks  (staged_width_blocks),
     .staged_height_blocks (staged_height_blocks),
     .staged_stride        (staged_stride),

@@ -16,6 +16,7 @@ module dispatcher (
   input  logic                   src_sof,
 
   input  logic                   set_pending,
+  input  logic                   register_rst_n,
   input  logic [8:0]             staged_width_blocks,
   input  logic [7:0]             staged_height_blocks,
   input  logic [15:0]            staged_stride,
@@ -74,6 +75,7 @@ module dispatcher (
   logic                  source_rst_n;
   logic                  set_clk;
   logic                  frame_taken;
+  logic                  set_offered;
   logic [7:0]            lambda;
   logic                  window_idle;
   logic                  take;
@@ -173,12 +175,24 @@ module dispatcher (
     .delayed_rst_n (source_rst_n)
   );
 
-  // Core copy of the set, made at the edge that decides the take. The
-  // register reset can clear PENDING and the staged set at any axil_clk edge,
-  // so a copy one edge after the decision could load the cleared set.
+  // PENDING and the register domain's own reset, taken into a clk register
+  // before the take logic uses them. The register domain clears PENDING and
+  // the staged set at the axil_clk edge after its reset goes low, at least
+  // two clk edges later, so a take decided on set_offered, and the copy one
+  // edge after it, both come before any such clear. Software cannot change
+  // the staged set while PENDING is 1.
+  always_ff @(posedge clk) begin
+    if (!source_rst_n) begin
+      set_offered <= 1'b0;
+    end else begin
+      set_offered <= set_pending & register_rst_n;
+    end
+  end
+
+  // Core copy of the set, made at the edge after the take
   clock_gate u_set_gate (
     .clk       (clk),
-    .enable    (take),
+    .enable    (frame_taken),
     .test_mode (test_mode),
     .gated_clk (set_clk)
   );
@@ -193,11 +207,11 @@ module dispatcher (
   end
 
   // Frame start. The source side takes the set when the src_sof beat reaches
-  // the head of its queue, and the set is copied at that edge. The window
-  // side counts the frame and raises frame_start a cycle later, because the
-  // two sides are far apart. PENDING holds the staged set still until the
-  // taken event has reached the register domain, which is after the copy.
-  assign take = head_valid & head_sof & ~frame_active & set_pending & window_idle;
+  // the head of its queue and copies it at the next edge, with frame_start.
+  // The window side counts the frame at that edge too, because the two sides
+  // are far apart. PENDING holds the staged set still until the taken event
+  // has reached the register domain, which is after the copy.
+  assign take = head_valid & head_sof & ~frame_active & set_offered & window_idle;
 
   always_ff @(posedge clk) begin
     if (!source_rst_n) begin
