@@ -402,6 +402,17 @@ so their figures are estimates.
        markers in sign-off
      - 7 LVS shorts, 20 slew pins, clock checks met, IR 1.80%/1.72%, 651.16 mW; skew through the hierarchy
        112.0 ps; top scan shift wrong on chain 33
+   * - ``armyworm_me_route10``
+     - top
+     - clock tree (build under way): the take on a ``clk`` register (``4657fd1``), the pin stage's queue registers and
+       the spine stage registers without a partition pin held with their stages
+     - +8.3 ps (clock tree stage's timer)
+     - 0 ps
+     - +12.0 ps SS, -12.8 ps FF (clock tree stage's timer)
+     - not yet routed
+     - not yet routed
+     - 353 padding stages (707), 2,003 hold cells (3,008); skew through the hierarchy 72.9 ps nominal on
+       placement's wires
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` (the partition's run of
 ``search_partition_route5`` and both levels' whole runs of ``armyworm_me_route9``), not by

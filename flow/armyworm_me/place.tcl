@@ -10,7 +10,10 @@ buffer_ports
 # Source pin stage
 # The pin registers and the port's frame counters see src_valid and src_sof 300 ps into the cycle, so they stand in
 # the south margin under the source pins, held there through global placement. Left free, the placer pulls them up
-# the spine towards the queue, and the input paths miss by 40 ps.
+# the spine towards the queue, and the input paths miss by 40 ps. The queue's two registers into pin_ready
+# (core_room and start_open, whose only load is its gate) stand there too: left beside the queue, 150 um up the
+# spine, they drew that gate up with them, and src_valid went up and back to pin_ready, 122 ps short in the
+# sign-off of 5b042d3.
 set source_pins {}
 foreach port [$block getBTerms] {
     if {[string match src_* [$port getName]]} {
@@ -21,7 +24,7 @@ set pins_left [tcl::mathfunc::min {*}[lmap box $source_pins {$box xMin}]]
 set pins_right [tcl::mathfunc::max {*}[lmap box $source_pins {$box xMax}]]
 set pin_stage {}
 foreach inst [$block getInsts] {
-    if {[regexp {^u_dispatcher/(pin|port)_} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    if {[regexp {^u_dispatcher/((pin|port)_|(core_room|start_open)\$)} [$inst getName]] && [[$inst getMaster] isSequential]} {
         lappend pin_stage $inst
     }
 }
@@ -107,19 +110,18 @@ set site_width [$site getWidth]
 set row_bottom [[$block getCoreArea] yMin]
 array set row_fill {}
 set stage_registers {}
-foreach inst [$block getInsts] {
-    if {![regexp {^u_(dispatcher|collector)/g_(row|north)\\?\[\d\\?\]\.u_(fill|source|result)_stage/} [$inst getName]]
-        || ![[$inst getMaster] isSequential]} {
-        continue
-    }
-    set height [stage_register_height $inst]
-    if {$height eq ""} {
-        continue
-    }
-    set row [expr {int(round(($height - $row_bottom) / double($row_height) - 0.5))}]
-    set count [expr {[info exists row_fill($row)] ? $row_fill($row) : 0}]
-    set row_fill($row) [expr {$count + 1}]
-    # Alternate either side of the spine's centre line
+set free_stage_registers {}
+set stage_rows {}
+
+# The stage that a register belongs to, by its name
+proc stage_of {inst} {
+    regexp {^u_(dispatcher|collector)/g_(row|north)\\?\[\d\\?\]\.u_(fill|source|result)_stage/} [$inst getName] stage
+    return $stage
+}
+
+# Places a register in the row, alternating either side of the spine's centre line, and holds it there
+proc hold_stage_register {inst row count} {
+    global spine_centre site_width row_bottom row_height stage_registers
     set width [[$inst getMaster] getWidth]
     set slot [expr {$count / 2}]
     if {$count % 2} {
@@ -132,7 +134,42 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
     lappend stage_registers $inst
 }
+foreach inst [$block getInsts] {
+    if {![regexp {^u_(dispatcher|collector)/g_(row|north)\\?\[\d\\?\]\.u_(fill|source|result)_stage/} [$inst getName]]
+        || ![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set height [stage_register_height $inst]
+    if {$height eq ""} {
+        lappend free_stage_registers $inst
+        continue
+    }
+    set row [expr {int(round(($height - $row_bottom) / double($row_height) - 0.5))}]
+    set count [expr {[info exists row_fill($row)] ? $row_fill($row) : 0}]
+    set row_fill($row) [expr {$count + 1}]
+    hold_stage_register $inst $row $count
+    dict lappend stage_rows [stage_of $inst] $row
+}
 puts "[llength $stage_registers] spine stage registers held at their partition pins"
+
+# A stage's registers that neither drive nor sample a partition pin (its valid and target) are held at the middle
+# row of the rest of the stage. Left free, the placer put g_north[5]'s fill-stage target 330 um from its stage, at
+# y 328 um; the stage's payload clock tree then ran a long wire to those three registers, the other 265 were padded
+# 11 stages to match them, and the stage's payload gate was clocked so early that its enable missed setup by
+# 111 ps in the sign-off of 5b042d3.
+set loose 0
+foreach inst $free_stage_registers {
+    if {![dict exists $stage_rows [stage_of $inst]]} {
+        error "[$inst getName]: no register of its stage drives or samples a partition pin"
+    }
+    set rows [lsort -integer [dict get $stage_rows [stage_of $inst]]]
+    set row [lindex $rows [expr {[llength $rows] / 2}]]
+    set count [expr {[info exists row_fill($row)] ? $row_fill($row) : 0}]
+    set row_fill($row) [expr {$count + 1}]
+    hold_stage_register $inst $row $count
+    incr loose
+}
+puts "$loose spine stage registers without a partition pin held at their stage's middle row"
 
 global_placement -density 0.6 -pad_left 1 -pad_right 1
 

@@ -21,6 +21,18 @@ levels were rebuilt from an empty build folder on this checkout; the figures
 below come from that build, whose top layout is that of commit `5b042d3`
 (runs/armyworm_me_route9.rst), unless a row names another.
 
+**The RTL and the top's flow have changed since that layout**, and the top
+has not yet been laid out and signed off with them (runs/armyworm_me_route10.rst):
+the dispatcher now decides a take on a `clk` register of `PENDING` and the
+register domain's reset and copies the set one edge later, so that no
+register-domain signal reaches the take logic or a clock gate's enable (the
+top bench, its `reset_take` run included, coverage, mutants and the
+four-state reset check pass on it); placement now holds the two queue
+registers into `pin_ready` and the spine stages' registers that drive no
+partition pin with their stages. The `5b042d3` figures below therefore
+include the crossing from `PENDING` into the set copy's clock gate, which the
+present RTL no longer has.
+
 **The partition `search_partition` is signed off**: its whole `signoff run`
 on commit `b47b42f` ends in SIGNOFF PASS, 29 checks, with setup +3.6 ps and
 hold +1.8 ps over every corner and both modes, clock skew 60.0 ps, no router
@@ -72,7 +84,8 @@ its signed-off layout and views, the top's route and ECO round, and the
 project's own checks: floorplan and scan targets, the partition's scan shift,
 four-state reset, SLVT share, channel widths and the IR in each instance.
 
-What is open, all at the top: setup at SS (-122.3 ps) and hold (-18.3 ps at
+What is open, all at the top: the layout and sign-off of the present RTL
+and flow; on the layout of `5b042d3`, setup at SS (-122.3 ps) and hold (-18.3 ps at
 SS, -17.3 ps at FF), slew (20 pins), 7 LVS shorts, 987 routing rule violations and 630 DRC markers, the top's scan shift on chain 33, the skew
 through the hierarchy (112.0 ps), flat timing, and the sign-off's crossings
 check in shift mode until its run with the new entry lands in a whole run.
