@@ -404,13 +404,13 @@ so their figures are estimates.
        112.0 ps; top scan shift wrong on chain 33
    * - ``armyworm_me_route10``
      - top
-     - clock tree (build under way): the take on a ``clk`` register (``4657fd1``), the pin stage's queue registers and
-       the spine stage registers without a partition pin held with their stages
-     - +8.3 ps (clock tree stage's timer)
+     - first global route with its repairs (build under way): the take on a ``clk`` register (``4657fd1``), the pin
+       stage's queue registers and the spine stage registers without a partition pin held with their stages
+     - +3.8 ps (first global route's timer; +8.3 ps after the clock tree)
      - 0 ps
-     - +12.0 ps SS, -12.8 ps FF (clock tree stage's timer)
-     - not yet routed
-     - not yet routed
+     - +19.7 ps SS, -19.3 ps FF (first global route's timer)
+     - not read
+     - not yet routed in detail
      - 353 padding stages (707), 2,003 hold cells (3,008); skew through the hierarchy 72.9 ps nominal on
        placement's wires
 

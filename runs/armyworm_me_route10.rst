@@ -67,10 +67,45 @@ The rows' register trees needed 15, 10, 2, 19 and 16 padding stages in their fir
 5b042d3 needed 75, 12, 23, 122 and 76. With setup met at SS on the clock tree stage's timer, no path misses there,
 the spine's clock-gate enables and the source port's inputs among them. The clock tree script was not changed.
 
+First global route
+------------------
+
+``route_repair.log``, against the same stage of the build of 5b042d3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the first global route
+     - this build
+     - 5b042d3
+   * - setup at SS before its repairs
+     - -137.5 ps (TNS -2,541.9 ps)
+     - -118.3 ps (TNS -9,049.3 ps)
+   * - after its repairs: setup at SS, hold at SS, hold at FF
+     - +3.8 ps, +19.7 ps, -19.3 ps (TNS -61.3 ps)
+     - -103.4 ps, -126.9 ps, -89.9 ps
+   * - clk registers' spread at SS
+     - 73.1 ps (658.0 to 731.1 ps)
+     - not read
+
+The worst path before the repairs was not read; the repairs took it to +3.8 ps.
+
+The top's scan shift check
+--------------------------
+
+The check's chain 33 miss on the final top of 5b042d3 was read: the kit's cell models switch a flop's output in
+the time step of its clock edge and the tree's buffers have no delay, so a flop whose clock passes more buffers than
+its predecessor's can take the predecessor's new bit. The check's compile and simulation were run by hand on that
+build's netlists and chain lengths with a copy of the sequential models whose flop and latch outputs have 10 ps:
+``SCAN SHIFT PASS: 35 chains, 65662 bits checked`` (34 bits wrong on chain 33 without it). The check now makes that
+copy itself and fails if any of the 23 outputs is not delayed (seen failing on a copy of the models with 15 of them
+changed: ``SCAN SHIFT FAIL: 8 flop and latch outputs delayed in the cell models, 23 expected``). The planted fault of
+two swapped top chains was not run again with the new models.
+
 Not yet run
 -----------
 
-The first global route with its repairs, the second global route, the detailed route, the ECO round, the final
+The second global route, the detailed route, the ECO round, the final
 stage, sign-off, flat timing, the skew through the hierarchy, the scan shift and the instance IR. The table of
 allowed offsets between ``clk`` and ``axil_clk`` in *Armyworm-ME integration notes* is to be measured on this
 layout's sign-off.

@@ -97,7 +97,18 @@ if [ "$level" = "armyworm_me" ]; then
   defines="-DSCAN_ENABLE_PERIODS=5 -DSCAN_REGISTER_CHAIN=34"
 fi
 
-stdcells=$(ls $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+# Cell models. The kit's models switch a flop's output in the same time step
+# as its clock edge, and the clock tree's buffers add no delay either, so where
+# a flop's clock passes more tree stages than its predecessor's, the simulation
+# can give it the predecessor's new bit. On the final top of 5b042d3 chain 33 read
+# 34 bits wrong so; with this copy, which gives every flop and latch output 10 ps
+# (the models count in ns), every chain of that netlist shifts right.
+models=$FLOW_HOME/platforms/asap7/verilog/stdcell
+sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.01 (\2, \3);/' \
+  "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/sequential_cells.v"
+delayed=$(grep -c 'buf #0.01 (QN\?, ' "$out/sequential_cells.v" || true)
+[ "$delayed" -eq 23 ] || fail "$delayed flop and latch outputs delayed in the cell models, 23 expected"
+stdcells="$(ls $models/asap7sc7p5t_*.v | grep -v _SEQ_) $out/sequential_cells.v"
 iverilog -g2012 -o "$out/sim" -s scan_shift_tb \
   -DSCAN_TOP="$level" -DSCAN_CHAINS="$chains" -DSCAN_EXTRA_PORTS="$extra" $defines \
   $stdcells tb/models/fakeram_256x64.v tb/models/fakeram7_64x256.v \

@@ -29,9 +29,16 @@ register-domain signal reaches the take logic or a clock gate's enable (the
 top bench, its `reset_take` run included, coverage, mutants and the
 four-state reset check pass on it); placement now holds the two queue
 registers into `pin_ready` and the spine stages' registers that drive no
-partition pin with their stages. The `5b042d3` figures below therefore
-include the crossing from `PENDING` into the set copy's clock gate, which the
-present RTL no longer has.
+partition pin with their stages. On the timers of that build's stages so
+far, setup at SS reads +8.3 ps after the clock tree and +3.8 ps after the
+first global route's repairs (-112.7 and -103.4 ps in the build of
+`5b042d3`), hold +19.7 ps at SS and -19.3 ps at FF (-126.9 and -89.9 ps);
+its detailed route, ECO round and sign-off have not run. The `5b042d3`
+figures below therefore include the crossing from `PENDING` into the set
+copy's clock gate, which the present RTL no longer has. The top's scan
+shift check now gives the cell models' flop outputs 10 ps: its miss on chain
+33 was a race of the zero-delay models behind the clock tree, and with the
+delay every chain of the `5b042d3` netlist shifts right.
 
 **The partition `search_partition` is signed off**: its whole `signoff run`
 on commit `b47b42f` ends in SIGNOFF PASS, 29 checks, with setup +3.6 ps and
@@ -57,7 +64,7 @@ mode at SS and FF. Its routing check reads 987 rule violations (1,033 before), c
 setup -111.4 ps and hold -37.6 ps at SS and -25.4 ps at FF
 (`make check-flat-timing`), skew through the hierarchy 112.0 ps against
 100 ps (`make check-skew`), SLVT 16.2% at the top and 19.8% in the partition,
-17 channels of at most 12 um, IR in each partition instance 1.190% against 3% (`make check-instance-ir`), and the scan shift through the top's 35 chains with the partitions inside (`make check-scan-shift-top`) wrong on 34 of 65,662 bits, all on chain 33, on the final layout (every chain right on the placed database). `make handoff` built the views from this layout and both sign-off runs.
+17 channels of at most 12 um, IR in each partition instance 1.190% against 3% (`make check-instance-ir`), and the scan shift through the top's 35 chains with the partitions inside (`make check-scan-shift-top`) wrong on 34 of 65,662 bits, all on chain 33, on the final layout with the former zero-delay models, and right on every chain with the present check's models (a run by hand of its compile and simulation on that netlist). `make handoff` built the views from this layout and both sign-off runs.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
@@ -86,7 +93,7 @@ four-state reset, SLVT share, channel widths and the IR in each instance.
 
 What is open, all at the top: the layout and sign-off of the present RTL
 and flow; on the layout of `5b042d3`, setup at SS (-122.3 ps) and hold (-18.3 ps at
-SS, -17.3 ps at FF), slew (20 pins), 7 LVS shorts, 987 routing rule violations and 630 DRC markers, the top's scan shift on chain 33, the skew
+SS, -17.3 ps at FF), slew (20 pins), 7 LVS shorts, 987 routing rule violations and 630 DRC markers, the skew
 through the hierarchy (112.0 ps), flat timing, and the sign-off's crossings
 check in shift mode until its run with the new entry lands in a whole run.
 Three surviving mutants of the top bench, which change no port for any input
