@@ -128,6 +128,13 @@ repair_timing -hold -hold_margin 10
 # slack to spare (runs/armyworm_me_route7.rst). An endpoint counts as short below 5 ps: this timer's placement
 # estimate (x 1.3) makes the new wires slower than extraction does, which flatters hold.
 set hold_target 5.0
+# Paths from the input ports count as short below a larger target. An input's delay is given against the register
+# nearest the mean clock arrival (at_mean_arrival in the functional constraints), and each timing session chooses
+# that register again: sign-off at one corner on its own extraction, this session at both corners with the new
+# wires estimated. Registers equally near the mean differ in early arrival, so the choice moves a port's hold slack:
+# m_axi_arready into u_fetch/ar_fired read +10.2 ps at SS here and -18.3 ps at sign-off on the layout of 5b042d3
+# (runs/armyworm_me_route9.rst). The margin covers that difference.
+set port_hold_target [expr {$hold_target + 30.0}]
 proc worst_at {pin side {through 0}} {
     set scenes [expr {$side eq "max" ? "SS" : $::corners}]
     set worst 1e9
@@ -180,6 +187,10 @@ for {set round 0} {$round < 8} {incr round} {
                 -slack_max $hold_target] {
             dict set ends [get_full_name [get_property $path endpoint]] 1
         }
+        foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -scenes $corner \
+                -group_path_count 500 -endpoint_path_count 1 -slack_max $port_hold_target] {
+            dict set ends [get_full_name [get_property $path endpoint]] 1
+        }
     }
     if {![dict size $ends]} {
         break
@@ -222,7 +233,7 @@ for {set round 0} {$round < 8} {incr round} {
             }
         }
     }
-    puts "hold round $round: [dict size $ends] endpoints under $hold_target ps, $added delay cells added"
+    puts "hold round $round: [dict size $ends] endpoints under $hold_target ps (under $port_hold_target ps from the input ports), $added delay cells added"
     if {!$added} {
         break
     }
