@@ -160,10 +160,10 @@ TOP_OPENROAD_VIEWS = $(subst TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) TOP_PARTITIO
 
 # Fill and a DEF, the final database from it with the partition's LEF, then netlist, GDS and parasitics
 TOP_FINAL := $(addprefix $(TOP_BUILD)/,final.gds final.v final.SS.spef final.FF.spef)
-TOP_FINAL_INPUTS := $(TOP_BUILD)/eco.stamp flow/armyworm_me/final.tcl flow/armyworm_me/final_db.tcl \
+TOP_FINAL_INPUTS := $(TOP_BUILD)/eco_clean.stamp flow/armyworm_me/final.tcl flow/armyworm_me/final_db.tcl \
 	flow/armyworm_me/final_out.tcl flow/common/finish.tcl $(TOP_PARTITION_GDS) $(TOP_VIEW_PARTITION_LEF) \
 	$(TOP_VIEW_PARTITION_LIBS) $(TOP_SDC)
-top-final: top-eco
+top-final: top-eco-clean
 	@$(TOP_REDO) check $(TOP_BUILD)/final.stamp --output $(TOP_BUILD)/final.odb $(addprefix --output ,$(TOP_FINAL)) \
 	  $(TOP_SETTINGS) $(TOP_FINAL_INPUTS) || { \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/final.log flow/armyworm_me/final.tcl && \
@@ -223,3 +223,28 @@ top-eco: top-route
 	  TOP_DROUTE_PASSES=$(TOP_ECO_DROUTE_PASSES) TOP_DROUTE_THREADS=$(TOP_DROUTE_THREADS) $(subst -no_init,-python -no_init,$(subst -threads $(TOP_THREADS),-threads $(TOP_DROUTE_THREADS),$(TOP_OPENROAD))) \
 	    -log $(TOP_BUILD)/eco_route.log flow/armyworm_me/eco_route.py && \
 	  $(TOP_REDO) write $(TOP_BUILD)/eco.stamp $(TOP_ECO_SETTINGS) $(TOP_ECO_INPUTS); }
+
+# Clean-up after the ECO route: the signal nets that its markers name, every net with a routed wire over four times
+# its pins' half perimeter and 100 um long, and every other signal net with a wire on M1 to M5 near either lose their
+# wires and are routed again, globally and then in detail, with every other net kept (eco_clean_nets.py, eco_clean.tcl,
+# then eco_route.py on the files in build/armyworm_me/eco_clean). With nothing to route again, the ECO round's database
+# is taken as it is. The final stage takes eco_clean/eco.odb.
+.PHONY: top-eco-clean
+TOP_ECO_CLEAN := $(TOP_BUILD)/eco_clean
+TOP_ECO_CLEAN_INPUTS := $(TOP_BUILD)/eco.stamp flow/armyworm_me/eco_clean_nets.py flow/armyworm_me/eco_clean.tcl \
+	flow/armyworm_me/eco_route.py scripts/kept_wires.py flow/armyworm_me/fastroute.tcl flow/armyworm_me/load.tcl
+top-eco-clean: top-eco
+	@$(TOP_REDO) check $(TOP_BUILD)/eco_clean.stamp --output $(TOP_ECO_CLEAN)/eco.odb $(TOP_ECO_SETTINGS) \
+	  $(TOP_ECO_CLEAN_INPUTS) || { \
+	  rm -rf $(TOP_ECO_CLEAN) && mkdir -p $(TOP_ECO_CLEAN) && \
+	  openroad -python -exit flow/armyworm_me/eco_clean_nets.py $(TOP_BUILD)/eco.odb $(TOP_ECO_CLEAN)/nets.txt \
+	    $(TOP_BUILD)/eco_drc.rpt 2>&1 | tee $(TOP_ECO_CLEAN)/nets.log && \
+	  if [ -s $(TOP_ECO_CLEAN)/nets.txt ]; then \
+	    $(TOP_OPENROAD) -log $(TOP_ECO_CLEAN)/eco_clean.log flow/armyworm_me/eco_clean.tcl && \
+	    TOP_DROUTE_PASSES=$(TOP_ECO_DROUTE_PASSES) TOP_DROUTE_THREADS=$(TOP_DROUTE_THREADS) \
+	      $(subst TOP_BUILD=$(TOP_BUILD) ,TOP_BUILD=$(TOP_ECO_CLEAN) ,$(subst -no_init,-python -no_init,$(subst -threads $(TOP_THREADS),-threads $(TOP_DROUTE_THREADS),$(TOP_OPENROAD)))) \
+	      -log $(TOP_ECO_CLEAN)/eco_route.log flow/armyworm_me/eco_route.py; \
+	  else \
+	    cp $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_drc.rpt $(TOP_ECO_CLEAN)/; \
+	  fi && \
+	  $(TOP_REDO) write $(TOP_BUILD)/eco_clean.stamp $(TOP_ECO_SETTINGS) $(TOP_ECO_CLEAN_INPUTS); }

@@ -14,7 +14,34 @@ if {$corner eq "TT"} {
 if {![file exists $parasitics]} {
     error "$parasitics is missing"
 }
-read_spef $parasitics
+# The final database is built from a DEF and has no hierarchy, so a '/' in a net or instance name is part of the
+# name, while the extraction writes its file with '/' as the hierarchy divider. Read as it is, nets inside the units
+# were not found (STA-1650) and kept no wires, and the views of the build of runs/armyworm_me_route10.rst were timed
+# on a session that read setup +38.1 ps at SS where sign-off read -215.6 ps. A run-time copy names '|' as the divider,
+# as sign-off's own extraction does, and is read with that divider. Nets whose names hold an escaped '/', such as the
+# clock tree's clknet_0_u_axil_regs\/staged_clk[0], are still not found, with the escape or without it, and
+# report_parasitic_annotation below gives the drivers left without wires (1,109 on that build).
+set copy $::env(TOP_BUILD)/abstract_$corner.spef
+set source [open $parasitics]
+set target [open $copy w]
+set divider 0
+while {!$divider && [gets $source line] >= 0} {
+    if {[regexp {^\*DIVIDER /\s*$} $line]} {
+        set line "*DIVIDER |"
+        set divider 1
+    }
+    puts $target $line
+}
+if {!$divider} {
+    error "$parasitics has no '*DIVIDER /' line"
+}
+fcopy $source $target
+close $source
+close $target
+sta::set_path_divider "|"
+read_spef $copy
+sta::set_path_divider /
+report_parasitic_annotation
 
 # The model would count the clock ports' driving cells into every arc, and integration drives the pins with its own
 # trees, so clk and axil_clk are kept out of set_driving_cell while the constraints are read again.

@@ -2,7 +2,7 @@
 # database from that DEF with the partition's current LEF (final_db.tcl), and a third writes the netlist, the GDS
 # with the partitions merged in and the parasitics (final_out.tcl).
 
-set top_input eco.odb
+set top_input eco_clean/eco.odb
 source flow/armyworm_me/load.tcl
 source flow/common/finish.tcl
 
