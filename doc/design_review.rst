@@ -81,9 +81,15 @@ level and its ``+test`` name, with partition for the testbench
        and the scan enable a tree of nets of at most 24 pins, the route
        stage of the build of ``85efae3`` ended with no marker
        (``runs/armyworm_me_route7.rst``); the ECO round's route and LVS of
-       that layout had not been judged when that record was written. The
-       finding stays open until the final layout's detailed route ends clean
-       and LVS passes in sign-off.
+       that layout had not been judged when that record was written. On the
+       build of ``runs/armyworm_me_route10.rst`` the route stage ended with
+       no marker, the ECO route left 9 (8 shorts in the spine, against the
+       strap's via stacks or held nets), a clean-up that routes those nets
+       and their neighbours again left none, and LVS passes in sign-off.
+       Sign-off's routing check still reads 1,274 rule violations and its
+       DRC 775 markers in the spine and near the inner corner, and routed
+       detours in the spine set the top's worst setup paths, so the finding
+       stays open.
    * - R2
      - Search points could fall outside the fetched window. With a 40-sample
        pan the zero vector lies at window x 72 (or -8), and its span reads
@@ -223,7 +229,7 @@ level and its ``+test`` name, with partition for the testbench
      - medium
      - Internal resets come from the synchronizer's logic output, which is
        synchronized on both edges, so the register domain clears
-       ``PENDING`` and the whole set at one ``axil_clk`` edge. The core copies
+       ``PENDING`` and the whole set at one ``axil_clk`` edge. The core decides
        the take on a ``clk`` register of ``PENDING`` and the register
        domain's reset, and copies the set one edge later. The register
        domain clears only at the ``axil_clk`` edge after its reset goes low,
@@ -234,4 +240,9 @@ level and its ``+test`` name, with partition for the testbench
      - top ``reset_take``, which sweeps the ``src_sof`` beat against the
        fall of ``axil_rst_n`` over every ``clk`` edge around the register
        domain's reset edge, at both parities of the fall against
-       ``axil_clk``. RTL simulation can show this race.
+       ``axil_clk``. RTL simulation can show this race. The top's sign-off
+       timing judges the crossing that the mend leaves: on the layout of
+       ``runs/armyworm_me_route10.rst`` the worst path from the register
+       domain ends at ``u_dispatcher/start_open`` with +59.8 ps of setup at
+       SS, where the layout of the take's earlier repair read -49.3 ps into
+       the set copy's clock gate.

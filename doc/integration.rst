@@ -12,7 +12,7 @@ mode-decision block. Ports, registers and reset behaviour are specified in
 
 The hand-off views are built from the top's routed layout by ``make
 handoff``, and the present views are those of the layout recorded in
-``runs/armyworm_me_route9.rst``. Sizes and positions below are planned, and
+``runs/armyworm_me_route10.rst``. Sizes and positions below are planned, and
 where they differ from the views, the views are the reference.
 
 Hand-off views
@@ -155,8 +155,9 @@ edges aligned. Any offset between the two pins adds directly to the skew of
 the crossing paths. ``axil_clk`` may arrive early by at most the smaller of
 the setup slack from ``clk`` into ``axil_clk`` and the hold slack from
 ``axil_clk`` into ``clk``, and late by at most the smaller of the other two.
-The top's sign-off on the layout of ``runs/armyworm_me_route9.rst`` (commit
-``5b042d3``) gives these slacks at zero offset:
+The top's sign-off on the layout of ``runs/armyworm_me_route10.rst`` gives
+these slacks at zero offset, read from its functional-mode timing at each
+corner:
 
 .. list-table::
    :header-rows: 1
@@ -168,23 +169,23 @@ The top's sign-off on the layout of ``runs/armyworm_me_route9.rst`` (commit
      - Hold, ``axil_clk`` to ``clk``
      - Allowed offset of ``axil_clk``
    * - SS
-     - 36.1 ps
-     - 105.7 ps
-     - -49.3 ps
-     - 93.6 ps
-     - none: the crossing into the set copy's clock gate misses setup
+     - 86.7 ps
+     - 129.5 ps
+     - 59.8 ps
+     - 78.2 ps
+     - 78.2 ps early to 59.8 ps late
    * - FF
-     - 484.9 ps
-     - 17.8 ps
-     - 267.4 ps
-     - 57.8 ps
-     - 57.8 ps early to 17.8 ps late
+     - 500.6 ps
+     - 14.8 ps
+     - 354.6 ps
+     - 42.3 ps
+     - 42.3 ps early to 14.8 ps late
 
-That layout carries the take logic of its commit, in which ``PENDING``
-reached the set copy's clock gate through the take in one ``clk`` cycle and
-missed setup at SS. The present RTL takes ``PENDING`` into a ``clk`` register
-first, and its layout has not yet been signed off, so this table is not yet
-measured for it. Until it is, no offset between the two clocks is allowed.
+Over both corners, ``axil_clk`` may therefore arrive at most 42.3 ps before
+``clk`` and at most 14.8 ps after it. The crossing with the least setup
+slack from the register domain into the core ends at
+``u_dispatcher/start_open``, one of the two ``clk`` registers that take
+``PENDING``.
 
 Inside the block every ``clk`` register of both levels sees one insertion
 delay, and the block's own skew is at most 100 ps. The Liberty views give the
@@ -239,9 +240,9 @@ except over the notch, where i is 4 or more and j is 7 or more. Each holds a
 points on the M9 straps. The mode-decision block needs bumps of its own over
 the notch.
 
-At the virus load the sign-off power check reads 651.16 mW for the whole
-block, about 0.93 A at 0.7 V, on the layout of ``5b042d3``
-(``runs/armyworm_me_route9.rst``). Each partition takes 78.34 mW of it, the
+At the virus load the sign-off power check reads 650.42 mW for the whole
+block, about 0.93 A at 0.7 V, on the layout of
+``runs/armyworm_me_route10.rst``. Each partition takes 78.34 mW of it, the
 figure of the partition's own sign-off run of the same build.
 
 Virus activity and IR maps

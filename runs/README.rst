@@ -404,16 +404,17 @@ so their figures are estimates.
        112.0 ps; top scan shift wrong on chain 33
    * - ``armyworm_me_route10``
      - top
-     - first global route with its repairs (build under way): the take on a ``clk`` register (``4657fd1``), the pin
-       stage's queue registers and the spine stage registers without a partition pin held with their stages
-     - +3.8 ps (first global route's timer; +8.3 ps after the clock tree)
-     - 0 ps
-     - +19.7 ps SS, -19.3 ps FF (first global route's timer)
-     - not read
-     - not yet routed in detail
-     - 353 padding stages (707), 2,003 hold cells (3,008); skew through the hierarchy 72.9 ps nominal on
-       placement's wires
+     - sign-off: the take on a ``clk`` register (``4657fd1``), the pin stage's queue registers and the spine stage
+       registers without a partition pin held with their stages (``14fc8fc``), the ECO round with a 35 ps hold
+       target on port paths, and the clean-up after the ECO route
+     - -198.3 ps (sign-off; -37.7 ps on the ECO round's timer, -215.6 ps at sign-off before the clean-up)
+     - -25,630 ps (sign-off, 254 endpoints)
+     - met at every corner (sign-off, +28.1 ps SS, +4.8 ps FF)
+     - no overflow at the second global route
+     - 0 router markers after the route stage, 9 after the ECO route, 0 after the clean-up; 1,274 routing rule
+       violations and 775 DRC markers in sign-off
+     - no LVS short, 46 slew pins, 1 capacitance pin, clock checks met, IR 1.47%/2.157%; skew through the hierarchy
+       93.3 ps; top scan shift right on every chain
 
-``signoff.csv`` beside this file is written by ``signoff run --record`` (the partition's run of
-``search_partition_route5`` and both levels' whole runs of ``armyworm_me_route9``), not by
-hand.
+``signoff.csv`` beside this file is written by ``signoff run --record`` (the partition's whole run
+of ``armyworm_me_route9`` and the top's whole run of ``armyworm_me_route10``), not by hand.

@@ -1,19 +1,19 @@
 name,figure,value
 armyworm_me,bench_cycles_per_block,389
-armyworm_me,cell_area_um2,5635.49
+armyworm_me,cell_area_um2,5534.26
 armyworm_me,core_area_um2,307533
 armyworm_me,die_area_um2,308121
-armyworm_me,excepted_endpoints,1696
+armyworm_me,excepted_endpoints,1698
 armyworm_me,exceptions,11
-armyworm_me,hold_slack_ns,-0.018258
+armyworm_me,hold_slack_ns,0.004798
 armyworm_me,max_delays_ns,12.5251
 armyworm_me,multicycles,9
 armyworm_me,period_ns,0.8417
-armyworm_me,power_mw,651.162
-armyworm_me,setup_slack_ns,-0.122306
-armyworm_me,synth_cells,25402
-armyworm_me,timed_endpoints,38935
-armyworm_me,wire_length_um,730595
+armyworm_me,power_mw,650.421
+armyworm_me,setup_slack_ns,-0.198245
+armyworm_me,synth_cells,25283
+armyworm_me,timed_endpoints,38940
+armyworm_me,wire_length_um,739510
 search_partition,bench_search_cycles,4335
 search_partition,cell_area_um2,4156.36
 search_partition,core_area_um2,22081.9
