@@ -149,7 +149,9 @@ checks pass, among them bench, coverage, mutants, equivalence, gate simulation, 
 corners, clocks (clock slew and port-register skew), constraints, exceptions, power (650.42 mW at the virus load)
 and levels (the partition's run ends in SIGNOFF PASS). The run ends SIGNOFF FAIL on three checks that the pending
 list did not yet match: crossings and LVS passed under rows kept from the layout of 5b042d3 (both rows are now
-removed), and IR failed with no row (now listed). The checks that fail:
+removed), and IR failed with no row (now listed). With the list corrected, ``signoff run --only crossings,lvs,ir``
+on the same layout ends SIGNOFF PARTIAL with crossings and LVS passing and IR open; the whole run was not repeated.
+The checks that fail:
 
 - slack: setup -198.3 ps at SS, ``u_dispatcher/head_valid`` into ``u_dispatcher/queue_data[142]`` through
   ``_4919_`` and its detoured net (254 of 16,059 endpoints, -25.63 ns in all), and -88.6 ps on the output
@@ -181,7 +183,9 @@ The project's own checks on this layout:
 - Scan shift through the top's 35 chains with the partition's netlist in each instance (``make
   check-scan-shift-top``): ``SCAN SHIFT PASS: 35 chains, 65696 bits checked`` (2,589 s of simulation), run on the
   final database of the ECO round before the clean-up; the clean-up changed wires only, so the netlist is the
-  same. The planted fault of two swapped top chains was not run again.
+  same. The planted fault of two swapped top chains (``tests/faults/scan_swapped_top_chains.tcl`` on a copy of that
+  database, in a copy of the tree) fails it with the present cell models: ``SCAN SHIFT FAIL: 1974 of 65696 bits
+  wrong``.
 - IR in each partition instance (``make check-instance-ir``): worst 1.189% at ``g_partition[4]`` on VDD against 3%.
 
 Against the figures given before the take's repair
